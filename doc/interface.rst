@@ -1,0 +1,335 @@
+Heron-ORX interface
+===================
+
+Heron-ORX has four functional clock domains and one test clock. Every port
+belongs to one clock, and inputs are sampled at that clock's rising edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``tx_clk``
+     - in
+     - 1
+     - 
+     - north
+     - transmit sample clock, 983.04 MHz
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - tx domain reset, active low
+   * - ``tx_data``
+     - in
+     - 32
+     - tx
+     - north
+     - transmit sample, I in 31:16, Q in 15:0, one per cycle
+   * - ``tx_trigger``
+     - in
+     - 1
+     - tx
+     - north
+     - capture trigger, presented with the first sample to capture
+   * - ``orx_clk``
+     - in
+     - 1
+     - 
+     - west
+     - observation sample clock, 245.76 MHz
+   * - ``orx_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - orx domain reset, active low
+   * - ``orx_data``
+     - in
+     - 32
+     - orx
+     - west
+     - observation sample, I in 31:16, Q in 15:0, one per cycle
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core domain reset, active low
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - core
+     - east
+     - model sample in 63:32, observed sample in 31:0, I above Q
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     - east
+     - AXI4-Stream valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - east
+     - last beat (beat 2,047) of an output pass
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - east
+     - AXI4-Stream ready
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 
+     - east
+     - register clock, 562.5 MHz, 2:1 with ``core_clk`` from one PLL
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - cfg domain reset, active low
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12
+     - cfg
+     - east
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wvalid``,
+       ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rvalid``,
+       ``s_axil_rready``
+     - 
+     - 1
+     - cfg
+     - east
+     - AXI4-Lite handshakes, no PROT
+   * - ``s_axil_wdata``, ``s_axil_rdata``
+     - 
+     - 32
+     - cfg
+     - east
+     - write and read data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - cfg
+     - east
+     - byte strobes
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+     - cfg
+     - east
+     - always OKAY (0)
+   * - ``irq``
+     - out
+     - 1
+     - cfg
+     - east
+     - level, ``IRQ_STATUS & IRQ_ENABLE`` not zero, from a register
+   * - ``shift_clk``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift clock, 100 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - south
+     - 1 while shifting
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - shift
+     - south
+     - scan chain ends
+   * - ``occ_core_pulses``, ``occ_tx_pulses``
+     - in
+     - 2
+     - static
+     - south
+     - capture pulses of the core and tx OCCs (0 to 2)
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Unused bits read 0. An address
+that is not listed reads 0 and ignores writes. Every response is OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48524F01
+     - block identifier and version
+   * - 0x004
+     - ``COMMAND``
+     - WO
+     - 0
+     - bit 0 ``START``, bit 1 ``TAP_WRITE``; writing 1 issues the command,
+       reads return 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``BUSY``, bit 1 ``TAP_PENDING``, bit 2 ``CONVERGED``, bit 3
+       ``ERROR``, bits 7:4 ``ITERATIONS`` (fit passes run), bits 9:8
+       ``ERROR_CODE`` (1 too few samples, 2 pivot under floor, 3 capture
+       aborted), bit 10 ``START_PENDING``
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 ``DONE``, bit 1 ``ERROR``
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bit 0 ``DONE``, bit 1 ``ERROR``
+   * - 0x014
+     - ``CONFIG``
+     - RW
+     - 0x8
+     - bits 3:0 ``ITERATIONS`` (1 to 8; 0 and above 8 run 8), bit 8
+       ``FORCE_ALL`` (run every fit pass even after convergence)
+   * - 0x018
+     - ``ORX_OFFSET``
+     - RW
+     - 16
+     - bits 11:0, observation samples skipped after the trigger
+   * - 0x01C
+     - ``DELAY_INIT``
+     - RW
+     - 0
+     - signed delay, 16 fraction bits, added to the measured lag
+   * - 0x020
+     - ``GAIN_THRESHOLD``
+     - RW
+     - 64
+     - bits 17:0, convergence bound on each gain component's step
+   * - 0x024
+     - ``USED_FLOOR``
+     - RW
+     - 1024
+     - bits 11:0, fewest used samples for a solve
+   * - 0x028
+     - ``PIVOT_FLOOR``
+     - RW
+     - 1
+     - smallest accepted pivot of the normalized system
+   * - 0x030
+     - ``DELAY``
+     - RO
+     - 0
+     - delay after the last accepted solve
+   * - 0x034
+     - ``GAIN_I``
+     - RO
+     - 0
+     - gain, real part, sign-extended from 18 bits
+   * - 0x038
+     - ``GAIN_Q``
+     - RO
+     - 0
+     - gain, imaginary part, sign-extended from 18 bits
+   * - 0x03C
+     - ``USED_COUNT``
+     - RO
+     - 0
+     - bits 11:0, used samples of the last fit pass
+   * - 0x040
+     - ``TRIGGER_LAG``
+     - RO
+     - 0
+     - bits 15:0, tx cycles from trigger to the first observation sample
+   * - 0x044
+     - ``CAPTURE_CYCLES``
+     - RO
+     - 0
+     - core cycles from orx arm to both buffers full
+   * - 0x048
+     - ``ALIGN_CYCLES``
+     - RO
+     - 0
+     - core cycles from the first read of fit pass 1 to the last beat
+   * - 0x04C
+     - ``PASS_CYCLES``
+     - RO
+     - 0
+     - core cycles of the longest pass of the last alignment
+   * - 0x050
+     - ``TAP_PHASE``
+     - RW
+     - 0
+     - bits 5:0, phase that ``TAP_WRITE`` writes
+   * - 0x060 to 0x07C
+     - ``TAP_DATA0`` to ``TAP_DATA7``
+     - RW
+     - 0
+     - staged tap word, ``TAP_DATAk`` holding bits ``32k + 31 : 32k``
+
+Configuration registers are copied by core at ``START``, so writes during an
+alignment apply to the next one. Results are updated at the end of each
+accepted solve and the counters at the end of the alignment.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - read and write in the same cycle
+     - both are accepted; the read returns the value before the write
+   * - write address and data on different cycles
+     - the write completes when both have been accepted, in either order
+   * - ``START`` while ``BUSY``
+     - ignored
+   * - ``START`` while ``TAP_PENDING``
+     - ``START_PENDING`` is set; the alignment starts after the tap write
+   * - ``TAP_WRITE`` while ``BUSY``
+     - held pending (``TAP_PENDING``) and done when the alignment ends
+   * - writes to ``TAP_PHASE`` or ``TAP_DATAk`` while ``TAP_PENDING``
+     - ignored, so the staged word cannot change under a pending write
+   * - ``TAP_WRITE`` while ``TAP_PENDING``
+     - ignored
+   * - a second ``tx_trigger`` during or after a capture
+     - ignored until tx is armed again
+   * - ``m_axis_tready`` low for any time
+     - the output pass stalls; no beat is lost or repeated
+   * - ``IRQ_STATUS`` bit written 1 in the cycle an event sets it
+     - the event wins and the bit stays set

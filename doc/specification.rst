@@ -1,0 +1,466 @@
+Heron-ORX specification
+=======================
+
+Heron-ORX aligns the observation path of one transmit chain at a time. The
+feedback ADC samples at a quarter of the transmit rate, so the power
+amplifier's output band folds onto itself. We capture 8,192 predistorted
+transmit samples and the 2,048 observation samples taken over the same
+8.3 us, fold the transmit reference onto the observation's aliases with a
+fractional-delay filter decimated by four, and fit delay, complex gain and
+phase by Gauss-Newton least squares. Eight fit passes and one output pass run
+from the capture buffers. The output pass streams model and observed sample
+pairs to the DPD adaptation engine.
+
+The block is hardened flat as one level, ``heron_orx``. Port and register
+behaviour is given in the interface description. This document covers
+function, number formats, the pass schedule, clocking, resets, floorplan,
+scan and power.
+
+Operation
+---------
+
+Software loads the 64-phase tap table, programs the start parameters and
+writes ``START``. The block then runs these steps without further help:
+
+1. Capture. The sequencer wakes the tx clock, arms the observation side and,
+   once orx has acknowledged, arms the transmit side. The first
+   ``tx_trigger`` seen while tx is armed starts the transmit capture of 8,192
+   samples and raises the trigger level. orx starts on a 0 to 1 change of
+   that level, skips ``ORX_OFFSET`` observation samples and captures 2,048.
+   tx counts its own cycles from the trigger until orx reports its first
+   captured sample. Both sides are disarmed when their buffers are full.
+2. Fit passes. Each pass folds the transmit buffer at the current delay,
+   forms nine correlation sums over the observation buffer and hands them to
+   the solver. The solver returns a new delay early, so the next pass can
+   start while the gain update finishes.
+3. Output pass. After the last full update, one more pass streams every
+   model and observed sample pair on the AXI4-Stream port.
+
+The alignment ends with ``IRQ_STATUS.DONE``, or with ``IRQ_STATUS.ERROR``
+when a solve is refused or the capture was aborted.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - transmit and observation samples
+     - 16-bit signed I (bits 31:16) and Q (bits 15:0)
+   * - filter taps
+     - 12-bit signed, 11 fraction bits
+   * - filter outputs r and rho
+     - 18-bit signed, rounded and saturated
+   * - correlation sums
+     - 48-bit signed
+   * - delay
+     - 32-bit signed, 16 fraction bits, clamped to +/-4,096 samples
+   * - tap phase
+     - delay rounded to 1/64 sample, 20-bit signed count of 1/64 sample
+   * - gain
+     - two 18-bit signed values, 16 fraction bits
+
+Fold
+----
+
+The delay ``d`` of a pass is first rounded to the tap phase
+``p = (d + 512) >>> 10``. Its integer part is ``D = p >>> 6`` and its
+fraction ``phi = p & 63``. For observation sample ``n`` (0 to 2,047) the
+filter reads the transmit samples ``x[b]`` to ``x[b + T - 1]`` with
+``b = 4n + D - (T/2 - 1)``:
+
+.. code-block:: text
+
+   r[n]   = sat18((sum_t h[phi][t] * x[b + t] + 1024) >>> 11)
+   rho[n] = sat18((sum_t g[phi][t] * x[b + t] + 1024) >>> 11)
+
+I and Q are filtered alike with the same real taps. ``h`` are the
+fractional-delay taps and ``g`` the derivative taps of phase ``phi``.
+A sample is used only when ``0 <= b`` and ``b + T - 1 <= 8191``. Samples left
+out add nothing to the sums and are not counted in ``used``.
+
+Tap table word
+~~~~~~~~~~~~~~
+
+Each phase is one 256-bit word of the tap table. Tap ``t`` of ``h`` sits in
+bits ``12t + 11 : 12t``, and tap ``t`` of ``g`` in bits
+``128 + 12t + 11 : 128 + 12t``. Bits above the T taps of each half are
+ignored.
+
+Correlation sums
+~~~~~~~~~~~~~~~~
+
+With ``r = rI + j rQ``, ``rho = pI + j pQ`` and ``y = yI + j yQ`` the nine
+sums over the used samples are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Product per sample
+   * - 0
+     - ``rr``
+     - ``rI*rI + rQ*rQ``
+   * - 1
+     - ``pp``
+     - ``pI*pI + pQ*pQ``
+   * - 2
+     - ``rp_re``
+     - ``rI*pI + rQ*pQ``
+   * - 3
+     - ``rp_im``
+     - ``rI*pQ - rQ*pI``
+   * - 4
+     - ``ry_re``
+     - ``rI*yI + rQ*yQ``
+   * - 5
+     - ``ry_im``
+     - ``rI*yQ - rQ*yI``
+   * - 6
+     - ``py_re``
+     - ``pI*yI + pQ*yQ``
+   * - 7
+     - ``py_im``
+     - ``pI*yQ - pQ*yI``
+   * - 8
+     - ``yy``
+     - ``yI*yI + yQ*yQ``
+
+A product sum is below 2^36 per sample, so 2,048 of them fit in 48 bits and
+no sum saturates. The integer sums do not depend on the order in which the
+products are added.
+
+Solve and update
+----------------
+
+The linearized model is ``y = g r + g0 delta rho`` with unknowns
+``Re g``, ``Im g`` and the delay step ``delta``. Each solve first sets the
+gain to the pass's own least-squares estimate ``g0 = ry / rr``, so no
+starting gain is needed and a zero gain cannot make the system singular. The
+exact fixed-point sequence is given in the section *Solver arithmetic*,
+which the reference model follows operation by operation.
+
+The step is added to the delay that the pass used (its rounded phase, not the
+full-precision delay), so the phase cannot cycle between two neighbours. The
+result is clamped to +/-4,096 samples. An alignment has converged when a
+solve leaves the phase unchanged and both gain components move by less than
+``GAIN_THRESHOLD``. Unless ``CONFIG.FORCE_ALL`` is set, fit passes stop at
+convergence. A used-sample count under ``USED_FLOOR`` or a pivot under
+``PIVOT_FLOOR`` refuses the solve: the delay and gain keep their old values,
+``STATUS.ERROR`` and ``IRQ_STATUS.ERROR`` are set, the remaining passes and
+the output pass are skipped.
+
+Solver arithmetic
+~~~~~~~~~~~~~~~~~
+
+(Filled in with the reference model.)
+
+Output pass
+-----------
+
+The output pass folds the buffer at the final delay. For each of the 2,048
+observation samples it sends one beat: the model sample ``m = g r`` in bits
+63:32 and the observed sample ``y`` in bits 31:0, I above Q in each half.
+``m`` is ``sat16((gI*rI - gQ*rQ + 32768) >>> 16)`` for I and
+``sat16((gI*rQ + gQ*rI + 32768) >>> 16)`` for Q. A sample whose taps fall
+outside the buffer is sent with a zero model sample. ``m_axis_tlast`` marks
+beat 2,047.
+
+Pass schedule and cycle budget
+------------------------------
+
+A pass issues one observation sample every two core cycles. Cycle one of each
+pair filters with ``h`` (r), cycle two with ``g`` (rho), from the same
+window. One new 128-bit word enters the window every two cycles, and the
+window of three words covers any 8-tap span at any of the four alignments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Requirement
+   * - issue of 2,048 samples
+     - 4,096 cycles
+     - one sample per two cycles
+   * - fill and drain of a pass
+     - at most 24 cycles
+     -
+   * - pass
+     - at most 4,120 cycles
+     - 4,200
+   * - gap between fit passes, last accumulate to next first read
+     - at most 96 cycles
+     -
+   * - gap before the output pass, after the full update
+     - at most 140 cycles
+     -
+   * - 8 fit passes, 7 gaps, last update, output pass
+     - at most 37,892 cycles
+     - 38,000
+
+The counters ``ALIGN_CYCLES`` (first read of fit pass 1 to the last stream
+beat), ``PASS_CYCLES`` (longest pass, first read to last accumulate or last
+beat) and ``CAPTURE_CYCLES`` (arm of orx to both buffers full) count core
+cycles. With ``m_axis_tready`` held low the output pass stalls and
+``ALIGN_CYCLES`` grows; no beat is lost or repeated.
+
+Capture alignment
+-----------------
+
+All edges below are rising edges. A flop that samples a signal at an edge
+takes the value the signal had just before that edge.
+
+1. ``tx_data`` and ``tx_trigger`` enter port registers at every ``tx_clk``
+   edge. Let ``e`` be the first tx edge at which the registered trigger is 1
+   while tx is armed. Transmit sample 0 is the registered data at edge ``e``
+   (the data presented with the trigger), and sample ``k`` the data
+   presented ``k`` cycles later. The trigger level rises at edge ``e``.
+2. orx takes the trigger level through two synchronizer flops. Let ``f`` be
+   the first orx edge at which the second stage reads 1 while orx is armed
+   and has not started. ``orx_data`` also enters a port register. Observation
+   sample 0 is the registered data at orx edge ``f + ORX_OFFSET``, and the
+   first-sample level rises at that edge.
+3. tx takes the first-sample level through two synchronizer flops.
+   ``TRIGGER_LAG`` is the number of tx edges after ``e`` up to and including
+   the first one at which the second stage reads 1.
+4. The first fit pass uses the delay
+   ``DELAY_INIT + (TRIGGER_LAG - 3) * 65536``, clamped.
+
+Observation sample ``n`` then lies about ``4n + d`` transmit samples after
+transmit sample 0, where ``d`` is the true delay less the loop latency. With
+``DELAY_INIT`` set to minus the loop latency in transmit samples, the
+residual that the fit removes is about one transmit sample, not four.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+     - Root
+   * - ``core_clk``
+     - 0.888889 ns
+     - fold, accumulators, solver, sequencer, the 17 SRAMs, FIFO read sides,
+       stream output
+     - test mux and one ICG (OCC and idle gate)
+   * - ``tx_clk``
+     - 1.017253 ns
+     - tx FIFO write side, tx capture control
+     - test mux and one ICG (OCC and idle gate)
+   * - ``orx_clk``
+     - 4.069010 ns
+     - obs FIFO write side, orx capture control
+     - test mux
+   * - ``cfg_clk``
+     - 1.777778 ns
+     - AXI4-Lite, register file, tap staging
+     - test mux
+   * - ``shift_clk``
+     - 10 ns
+     - scan shift everywhere, capture of orx and cfg
+     - south pin to the four test muxes
+
+Clock root
+~~~~~~~~~~
+
+In core and tx, ``scan_en`` is taken through two flops (``se_meta``,
+``se_sync``) on the raw functional clock. The test mux selects ``shift_clk``
+when ``test_mode`` is 1 and either flop is 1. The ICG's test enable is
+``test_mode`` AND both flops, so the gate is shut whenever the mux switches,
+on both edges of ``scan_en``. The ICG enable is:
+
+* in ``func`` (``test_mode`` 0), the idle gate request OR the asserted
+  output of the domain's reset synchronizer,
+* in test mode, the OCC pulse enable.
+
+The OCC counter runs on the raw functional clock. While either ``scan_en``
+flop is 1 it loads ``occ_core_pulses`` (or ``occ_tx_pulses``), and once both
+read 0 it holds the pulse enable high for that many cycles (0, 1 or 2; the
+value 3 counts as 2). The ICG latch then passes exactly that many full
+pulses, with no truncated pulse.
+
+orx and cfg have a test mux only, selected by ``test_mode``.
+
+Idle gate requests:
+
+* core: the sequencer's busy level OR the cfg request levels (start pending,
+  tap write pending). cfg raises these while core is gated, and they are
+  timed as a synchronous cfg to core path.
+* tx: the sequencer's tx wake level taken through two flops on the ungated
+  tx clock, OR the tx busy level. The sequencer arms tx only after tx
+  reports its clock running, and drops the wake level only after the arm
+  acknowledge has fallen.
+
+cfg to core
+~~~~~~~~~~~
+
+cfg and core come from one PLL at 2:1 and are timed together with no
+synchronizer. cfg requests cross as toggles or levels that core sees on
+exactly one edge. Core events are held as levels until cfg has taken them.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-flop synchronizer behind the root gate. ASAP7 has no scan flop
+with an asynchronous reset, so every other flop resets synchronously from the
+synchronizer's output. In ``func`` the asserted output forces the root gate
+open so that the reset can clear the domain. In test mode the force is off
+and the reset pin bypasses the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect on the other domains
+   * - ``core_rst_n``
+     - sequencer, solver, datapath, stream output, FIFO read sides
+     - aborts a capture, flushes both sides of both FIFOs; a pending tap
+       write or start stays pending in cfg
+   * - ``tx_rst_n``
+     - tx capture control, tx FIFO write side
+     - aborts a capture with ``ERROR`` code 3 and flushes the tx FIFO
+   * - ``orx_rst_n``
+     - orx capture control, obs FIFO write side
+     - aborts a capture with ``ERROR`` code 3 and flushes the obs FIFO
+   * - ``cfg_rst_n``
+     - registers, AXI4-Lite slave
+     - an alignment in progress runs to its end; its events are dropped
+
+Every reset must be held low for at least 10 orx periods (40.7 ns), so that
+the synchronizers of all four clocks see it. No port accepts a transfer while
+the logic behind it is in reset.
+
+Top level and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Contents
+   * - ``tx_ingress``
+     - tx, core
+     - arm handshake, trigger detect, trigger lag counter, 16 x 32
+       Gray-pointer FIFO, packer of four samples per 128-bit word
+   * - ``obs_ingress``
+     - orx, core
+     - arm handshake, synchronized trigger level, start offset, 8 x 32
+       Gray-pointer FIFO
+   * - ``tx_buffer``
+     - core
+     - 8 x ``fakeram_256x128`` (bank = word[10:8]), bank-pair select, final
+       4:1 select
+   * - ``obs_buffer``
+     - core
+     - 8 x ``fakeram7_256x32`` (bank = sample[10:8])
+   * - ``tap_table``
+     - core
+     - ``fakeram7_64x256``, one phase per word
+   * - ``fold_unit``
+     - core
+     - sample issue, window of three words, tap alignment, 2T multipliers
+       of 16 x 12 shared by the two filters
+   * - ``fit_accumulators``
+     - core
+     - nine 18 x 18 products per cycle over two cycles, nine 48-bit sums
+   * - ``solver``
+     - core
+     - pipelined 32 x 32 multiplier, radix-4 divider, update, convergence,
+       floors
+   * - ``align_sequencer``
+     - core
+     - capture, pass and output sequencing, performance counters, idle gate
+       request
+   * - ``control_regs``
+     - cfg
+     - AXI4-Lite slave, register file, tap staging, ``irq``
+   * - ``stream_output``
+     - core
+     - model multiply, two-entry skid buffer, AXI4-Stream master
+   * - ``clock_root``
+     - each
+     - test mux, ICG, OCC counter, reset synchronizer
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrapper modules
+(``sram_256x128``, ``sram_256x32``, ``sram_64x256``, ``clock_gate``,
+``clock_mux``, ``sync_cell``, ``reset_sync``).
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``tx_wr_en``, ``tx_wr_word[10:0]``, ``tx_wr_data[127:0]``
+     - ``tx_ingress``
+     - ``tx_buffer``
+     - one packed word, sample ``4w + i`` in bits ``32i + 31 : 32i``
+   * - ``obs_wr_en``, ``obs_wr_index[10:0]``, ``obs_wr_data[31:0]``
+     - ``obs_ingress``
+     - ``obs_buffer``
+     - one observation sample
+   * - ``tap_wr_en``, ``tap_wr_phase[5:0]``, ``tap_wr_data[255:0]``
+     - ``align_sequencer``
+     - ``tap_table``
+     - one core-cycle write of a staged tap word
+   * - ``pass_start``, ``pass_output``, ``pass_phase[19:0]``
+     - ``align_sequencer``
+     - ``fold_unit``
+     - start a fit (``pass_output`` 0) or output pass at tap phase
+       ``pass_phase``
+   * - ``pass_first_read``, ``pass_done``
+     - ``fold_unit``, ``fit_accumulators`` / ``stream_output``
+     - ``align_sequencer``
+     - first buffer read of the pass; last sum or last beat taken
+   * - ``sum_*[47:0]``, ``used_count[11:0]``
+     - ``fit_accumulators``
+     - ``solver``
+     - the nine sums and the used count, stable from ``pass_done`` until
+       the next ``pass_start``
+   * - ``solve_start``, ``delay_used[31:0]``, ``gain_used_i/q[17:0]``
+     - ``align_sequencer``
+     - ``solver``
+     - start a solve of the pass that used this delay and gain
+   * - ``delay_valid``, ``delay_new[31:0]``
+     - ``solver``
+     - ``align_sequencer``
+     - new delay, ahead of the gain
+   * - ``solve_done``, ``gain_new_i/q[17:0]``, ``converged``,
+       ``solve_error``, ``error_code[1:0]``
+     - ``solver``
+     - ``align_sequencer``
+     - end of the solve
+   * - ``out_gain_i/q[17:0]``
+     - ``align_sequencer``
+     - ``stream_output``
+     - final gain for the model multiply
+
+Floorplan
+---------
+
+(Derived with the flow; see the section on implementation.)
+
+Scan
+----
+
+There are 16 scan chains: 12 for core, 2 for cfg, 1 for tx and 1 for orx.
+Flops are swapped to SDFH after floorplan and stitched by location after
+global placement. SDFH has only QN, so each chain inverts at every stage.
+OCC counters, ``scan_en`` synchronizers and reset synchronizers are not
+scanned, and no chain ends on a synchronizer's first stage.
+``occ_core_pulses`` and ``occ_tx_pulses`` are static during a pattern, and a
+pattern programs pulses in one domain only.
