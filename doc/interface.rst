@@ -254,12 +254,14 @@ that is not listed reads 0 and ignores writes. Every response is OKAY.
      - ``DELAY``
      - RO
      - 0
-     - delay after the last accepted solve
+     - starting delay from ``START``, then the delay after each accepted
+       solve
    * - 0x034
      - ``GAIN_I``
      - RO
      - 0
-     - gain, real part, sign-extended from 18 bits
+     - gain, real part, sign-extended from 18 bits; cleared at ``START``,
+       then set by each accepted solve
    * - 0x038
      - ``GAIN_Q``
      - RO
@@ -269,7 +271,7 @@ that is not listed reads 0 and ignores writes. Every response is OKAY.
      - ``USED_COUNT``
      - RO
      - 0
-     - bits 11:0, used samples of the last fit pass
+     - bits 11:0, used samples of the last fit pass, refused or not
    * - 0x040
      - ``TRIGGER_LAG``
      - RO

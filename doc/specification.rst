@@ -156,7 +156,99 @@ the output pass are skipped.
 Solver arithmetic
 ~~~~~~~~~~~~~~~~~
 
-(Filled in with the reference model.)
+The normal equations of the linearized model in ``Re g``, ``Im g`` and
+``delta`` are
+
+.. code-block:: text
+
+   | rr    0     A13 | | Re g  |   | ry_re |
+   | 0     rr    A23 | | Im g  | = | ry_im |
+   | A13   A23   A33 | | delta |   | b3    |
+
+with ``A13 + j A23 = g0 rp``, ``A33 = |g0|^2 pp`` and
+``b3 = Re(conj(g0) py)``. A complex sum such as ``rp`` stands for
+``rp_re + j rp_im``. If we put ``g0 = ry / rr`` in exactly and
+eliminate the gain, the step becomes
+
+.. code-block:: text
+
+   delta = rr (rr T - E rp_re) / (E Dt)
+   E = |ry|^2,  T = Re(conj(ry) py),  Dt = rr pp - |rp|^2
+
+so the delay needs no gain at all and comes out of one division. The gain
+then follows by back substitution, ``g = (ry - (A13 + j A23) delta) / rr``.
+``Dt / rr = pp - |rp|^2 / rr`` is the Schur pivot of the delay for unit gain,
+and it is the pivot that ``PIVOT_FLOOR`` is compared with.
+
+The solver uses two primitives. ``MUL(a, b)`` is the exact product of two
+32-bit signed operands. ``DIV(n, d, Q)`` divides a signed 64-bit ``n`` by a
+32-bit ``d > 0``, truncates toward zero and saturates to ``Q`` signed bits.
+``NORM(v, W)`` below is the smallest ``k >= 0`` for which every listed value
+``v >>> k`` lies in the signed ``W``-bit range. Every ``>>>`` is an
+arithmetic shift right (floor), and every product is a ``MUL``.
+
+1. Refuse with code 1 when ``used_count < USED_FLOOR``.
+2. ``s = NORM(all nine sums, 28)``. Each sum is replaced by ``sum >>> s``,
+   a signed 28-bit value. ``yy`` takes part in choosing ``s`` and is not
+   used after that.
+3. Form three 64-bit values, each below 2^56 in magnitude.
+
+   .. code-block:: text
+
+      E  = ry_re * ry_re + ry_im * ry_im
+      T  = ry_re * py_re + ry_im * py_im
+      Dt = rr * pp - rp_re * rp_re - rp_im * rp_im
+
+4. Let ``F`` be ``PIVOT_FLOOR`` read as unsigned and limited to 1 to 2^27,
+   and ``P = F * rr``. Refuse with code 2 when ``rr <= 0``, ``E = 0`` or
+   ``Dt < P``. This is ``floor(Dt / rr) < F`` without a division. Because
+   ``Dt / rr <= pp < 2^27``, a floor of 2^27 or more refuses every solve.
+5. ``kA = NORM(E and T, 31)``, ``E1 = E >>> kA``, ``T1 = T >>> kA``.
+   ``E1`` cannot reach 0, because ``|T| <= sqrt(E) * 2^27.5``.
+6. ``u = rr * T1 - E1 * rp_re``, 64-bit (``|u| <= 2^58``).
+7. ``kU = NORM(u, 31)``, ``u1 = u >>> kU``. ``kD = NORM(Dt, 31)``,
+   ``Dt1 = Dt >>> kD``. ``kU`` is at most 28 and ``kD`` at most 24.
+8. ``nm = rr * u1`` and ``dn = E1 * Dt1``, 64-bit (``1 <= dn < 2^60``).
+9. ``kN = NORM(dn, 32)``, ``dn1 = dn >>> kN`` (1 to 2^31 - 1, ``kN`` at most
+   29). With ``e = 16 + kU - kD - kN``, which lies between -37 and 44,
+   ``n2 = nm << e`` saturated to signed 64 bits when ``e >= 0``, and
+   ``n2 = nm >>> -e`` otherwise. A saturated ``n2`` always gives a saturated
+   step in the next line, so the saturation hides no result.
+10. ``step = DIV(n2, dn1, 31)``, the delay step in samples with 16 fraction
+    bits.
+11. ``delay_new = clamp(delay_used + step, -2^28, 2^28)``. The sum needs
+    33 bits. ``delay_valid`` is asserted now.
+12. ``g0_i = DIV(ry_re << 16, rr, 20)``, ``g0_q = DIV(ry_im << 16, rr, 20)``.
+    We keep ``g0`` at 20 bits (4 integer bits) so that the coupling below
+    stays right when ``g0`` passes the 18-bit gain range in a large step.
+    These two divisions do not depend on the step, so they can use the
+    divider while steps 5 to 9 use the multiplier.
+13. ``A13 = (g0_i * rp_re - g0_q * rp_im) >>> 16`` and
+    ``A23 = (g0_i * rp_im + g0_q * rp_re) >>> 16``, both signed 32-bit.
+14. ``gain_new_i = DIV((ry_re << 16) - A13 * step, rr, 18)`` and
+    ``gain_new_q = DIV((ry_im << 16) - A23 * step, rr, 18)``. The numerators
+    stay below 2^62.
+15. ``converged`` is 1 when ``(delay_new + 512) >>> 10`` equals
+    ``(delay_used + 512) >>> 10`` and both ``|gain_new_i - gain_used_i|``
+    and ``|gain_new_q - gain_used_q|`` are below ``GAIN_THRESHOLD``.
+
+A refused solve leaves ``delay_valid`` low, returns ``delay_new =
+delay_used`` and ``gain_new = gain_used``, and sets ``converged`` to 0,
+``solve_error`` to 1 and ``error_code``. The bounds above hold for any 48-bit
+sums, not only for sums of real signals, so the only saturations are those of
+``n2`` and of the divisions.
+
+A solve takes 18 products, 5 divisions (``Q`` of 31, 20, 20, 18 and 18) and
+five normalizations. The delay path is 7 products, three rounds of normalize
+and multiply, and one 31-bit division. For example, with a four-stage
+multiplier and a radix-4 divider that takes 18 cycles for 31 bits, the delay
+is ready about 45 cycles after ``solve_start`` and the gain about 25 cycles
+later.
+
+Against a floating-point solve of the same sums with the exact ``g0``, the
+step stays within about 1 LSB and the gain within 2 LSB, over random channels
+with gains from 0.05 to 1.8 and steps of up to two samples. The model's
+self-check holds them to 2 and 3 LSB.
 
 Output pass
 -----------
@@ -231,9 +323,12 @@ takes the value the signal had just before that edge.
    ``DELAY_INIT + (TRIGGER_LAG - 3) * 65536``, clamped.
 
 Observation sample ``n`` then lies about ``4n + d`` transmit samples after
-transmit sample 0, where ``d`` is the true delay less the loop latency. With
-``DELAY_INIT`` set to minus the loop latency in transmit samples, the
-residual that the fit removes is about one transmit sample, not four.
+transmit sample 0. By the edge rules above, ``d`` is ``TRIGGER_LAG - 6 - L``
+plus a fraction of a sample, where ``L`` is the loop latency in transmit
+samples. The three synchronizer edges that the formula does not subtract
+belong in ``DELAY_INIT``, so software programs ``DELAY_INIT = -(L + 3)``
+(times 65536). The residual that the fit removes is then under one
+transmit sample, not four.
 
 Clocks
 ------

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written.
+Each finding below comes with the case that fails, its severity, the fix that
+the specification now carries and the test or run that covers it. No
+requirement was eased. Bench runs are named by their plusargs
+(``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 30 31
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``scan_en`` drove both the test-mux select and the ICG test enable.
+       Entering capture, a select that moves first passes a core pulse ahead
+       of the OCC pair; leaving capture, an enable that moves first opens
+       the gate on the free-running clock.
+     - high
+     - ``scan_en`` goes through two flops on the raw functional clock. The
+       mux select is their OR and the test enable their AND, so the gate is
+       shut whenever the mux moves.
+     - OCC simulation (``tests/occ``), both ``scan_en`` edges at random
+       phases of ``core_clk`` and ``tx_clk``, pulses counted and measured
+   * - R2
+     - A capture pattern with ``core_rst_n`` low let the reset force the
+       root gate open and pass free-running pulses.
+     - high
+     - The force acts in ``func`` only.
+     - OCC simulation with each reset low during capture
+   * - R3
+     - With both gates closed, the tx flops that must see the arm request
+       are gated, and a core-side enable reaches the tx ICG at any phase.
+     - high
+     - Gate enables are built in ``clock_root``: core from busy OR the cfg
+       request levels, tx from core's wake level through two flops on the
+       ungated tx clock. tx is armed only after it reports its clock
+       running, and the wake level falls only after the acknowledge.
+     - bench run ``test=gating`` (idle, both gates closed, then a capture);
+       OCC simulation checks for runt pulses at wake-up
+   * - R4
+     - A trigger toggle left at 1 flipped back on ``tx_rst_n`` and started
+       orx without a trigger. A trigger right after both arms reached orx
+       before orx was armed, so core waited forever.
+     - high
+     - orx is armed first and tx after orx acknowledges. tx raises a level
+       at the first armed trigger and drops it on disarm or reset. orx
+       starts on a 0 to 1 change seen while armed.
+     - bench run ``test=trigger``
+   * - R5
+     - The trigger crosses into orx at 4.07 ns granularity, so the start
+       moves by four transmit samples between captures.
+     - medium
+     - orx returns a level at its first sample and tx counts its cycles to
+       it. The sequencer corrects the starting delay by the count.
+     - bench run ``test=phase`` (cases ``phase_0`` to ``phase_2``)
+   * - R6
+     - An unsigned delay could not hold the loop lag. A 50 ns loop wrapped
+       the delay, left every sample out and divided by zero.
+     - high
+     - Programmed orx start offset in the arm's held data, signed delay with
+       14 integer bits, left-out test at both buffer ends, clamp.
+     - bench run ``test=edges`` (cases ``edge_low``, ``edge_high``)
+   * - R7
+     - The output pass used the gain within its fill, before the last gain
+       update had finished.
+     - high
+     - The output pass starts after the last full update. That gap is at
+       most 140 cycles, 37,892 cycles in all.
+     - bench run ``test=workload`` checks every beat against the model
+   * - R8
+     - A one-cycle cfg strobe covered two core edges, and a one-cycle core
+       event between cfg edges was missed half the time.
+     - medium
+     - cfg requests act on one core edge. Core events are held as levels
+       until cfg takes them.
+     - bench run ``test=gating`` (back-to-back tap writes and starts at
+       both cfg phases, idle after every command)
+   * - R9
+     - Measured from the start command, capture plus passes exceeded 38,000
+       cycles although the pass schedule met it.
+     - medium
+     - ``ALIGN_CYCLES`` counts from the first read of fit pass 1 to the
+       last beat. ``CAPTURE_CYCLES`` is reported apart.
+     - bench run ``test=workload`` (``FIGURE`` lines), goals on
+       ``bench_align_cycles`` and ``bench_pass_cycles``
+   * - R10
+     - The first pass depended on a starting gain. A zero gain made the
+       system singular, and a far-off phase gave the delay step the wrong
+       sign.
+     - medium
+     - Each solve first sets the gain to the pass's least-squares estimate.
+     - bench run ``test=solve`` (case ``far_gain``), model self-check
+   * - R11
+     - A silent observation divided by zero and streamed garbage with no
+       error.
+     - medium
+     - Pivot and used-sample floors. A refused solve keeps the old
+       parameters, sets the error bit and ``irq``, and skips the output
+       pass. The delay is clamped.
+     - bench run ``test=errors`` (cases ``zero_obs``, ``off_buffer``)
+   * - R12
+     - Steps measured at the rounded phase but added to the full-precision
+       delay cycled around a half-phase truth.
+     - medium
+     - Steps are added to the delay the pass used. Convergence is an
+       unchanged phase and a small gain step.
+     - bench run ``test=solve`` (case ``half_phase``), model cases
+   * - R13
+     - The 350 ps insertion split did not close at SS with an LVT tree.
+     - high
+     - 55 ps for mux and ICG, 35 ps trunk, 260 ps tree, with SLVT root
+       cells and buffers on M5 and above.
+     - trial clock tree on the placed design (``make cts_trial``)
+   * - R14
+     - Reset synchronizers on the ungated clock launched 270 ps ahead of
+       their loads.
+     - high
+     - Reset synchronizers sit behind the root gate and force it open.
+       Only the OCC counter and the ``scan_en`` and wake synchronizers run
+       ungated, and drive only the gate.
+     - skew script (reports ungated root flops apart), four-state reset
+       simulation
+   * - R15
+     - The core area formula left out taps and the scan swap, so the start
+       was 55.5%.
+     - medium
+     - Core area from the cell area after the scan swap, plus taps and
+       macros, over 0.54, measured at floorplan.
+     - CI floorplan and scan check (``make check``)
