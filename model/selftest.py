@@ -15,6 +15,9 @@ from .solver_vectors import channel_sums
 from .taps import tap_words
 
 DELAY_TOLERANCE = 2.0 / 65536
+
+# tap count of the bench cases, the top's default
+CASE_TAPS = 4
 GAIN_TOLERANCE = 3
 
 
@@ -98,7 +101,7 @@ def replay_case(folder: Path, taps: list[int]) -> list[str]:
     if len(expect) != 32:
         return [f"{folder.name}: expect.hex has {len(expect)} lines, not 32"]
     captured = capture(tx, obs, config[0], config[1], config[3], config[4])
-    result = align(captured, taps, config[5], config[6], config[7], config[8], config[9])
+    result = align(captured, taps, config[5], config[6], config[7], config[8], config[9], CASE_TAPS)
     model = [result.trigger_lag, result.delay, result.gain_i, result.gain_q, result.used_count,
              result.status, result.irq_status, len(result.beats)]
     model += result.delay_after + result.gain_i_after + result.gain_q_after
@@ -116,9 +119,9 @@ def check_cases(root: Path) -> bool:
     if not folders:
         print(f"no case folders under {root}: FAIL")
         return False
-    taps = read_hex(root / "taps_t6.hex", 256)
-    if taps != tap_words(6):
-        print("taps_t6.hex differs from the model's taps: FAIL")
+    taps = read_hex(root / f"taps_t{CASE_TAPS}.hex", 256)
+    if taps != tap_words(CASE_TAPS):
+        print(f"taps_t{CASE_TAPS}.hex differs from the model's taps: FAIL")
         return False
     problems = []
     for folder in folders:

@@ -29,7 +29,7 @@ TONES = 48
 BAND = 0.2
 PEAK = 14000
 NOISE = 1.5
-TAPS = 6
+TAPS = 4
 
 
 @dataclass(frozen=True)
