@@ -547,15 +547,399 @@ Unit connections
 Floorplan
 ---------
 
-(Derived with the flow; see the section on implementation.)
+The outline is a 1.5:1 rectangle that the flow sizes at the floorplan stage
+from what synthesis actually produced:
+
+.. code-block:: text
+
+   core area = (cell area after the scan swap + tap cells + 15,601 um2 of macros) / 0.54
+   width     = sqrt(1.5 * core area), rounded up to whole sites (0.054 um)
+   height    = sqrt(core area / 1.5), rounded up to whole rows (0.270 um)
+
+A 1.08 um margin surrounds the core. The swap from ``DFFHQNx1`` to
+``SDFHx1`` adds 0.0729 um2 a flop, because the scan flop is 1.35 um wide
+instead of 1.08 um. Tap and end cells depend on the outline, so the flow
+first inserts them in an outline without them, takes their area and then
+builds the outline again.
+
+The figures below come from the ``make place`` run at ``TAPS = 4`` with
+6,729 scan flops, which is also the run behind the placement and scan
+figures further down. The outline is recomputed on every run, so it follows the RTL
+until it is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - flops swapped to ``SDFHx1``
+     - 6,729
+   * - cell area after the scan swap
+     - 8,889.3 um2, of which 490.5 um2 is the swap
+   * - tap and end cells
+     - 7,350 cells, 214.3 um2
+   * - macros
+     - 15,600.9 um2
+   * - core area at 54%
+     - 45,749 um2
+   * - core
+     - 262.01 x 174.69 um
+   * - die
+     - 264.17 x 176.85 um
+   * - starting utilization
+     - 53.98%
+
+For example, sqrt(1.5 x 45,749) is 261.96 um, which rounds up to 4,852 sites
+(262.01 um), and sqrt(45,749 / 1.5) is 174.64 um, which rounds up to 647 rows
+(174.69 um). The plan had assumed 6,500 um2 of cells and 5,000 flops, which
+gave 251 x 168 um.
+
+Regions
+~~~~~~~
+
+The flow places the 17 macros and the pins. Coordinates are die coordinates
+in um from the south-west corner, taken from the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Position
+     - Contents
+   * - north band
+     - x 1.1 to 198.9, y 91.5 to 175.5
+     - the eight transmit banks (``fakeram_256x128``) in four pairs
+   * - north gap
+     - x 92 to 108
+     - the tx pins
+   * - north-east corner
+     - x 229.8 to 263.1, y 128.8 to 175.6
+     - the tap table (``fakeram7_64x256``), pins facing west
+   * - south-west corner
+     - x 1.1 to 92.0, y 1.1 to 43.1
+     - the eight observation banks (``fakeram7_256x32``) in four pairs
+   * - west edge above the observation banks
+     - y 44 to 90
+     - the orx pins
+
+In each pair of banks the west bank is mirrored (``MY``) and the east bank is
+not (``R0``), so both face their M4 pins into the channel between them. The
+transmit channels are 12 um wide and the observation channels 6 um. Pairs
+stand back to back. The west half of the transmit band runs from the core
+edge to x 92.0 and the east half starts at x 108, which leaves the 16 um gap
+for the tx pins.
+
+Every standard cell is left to timing-driven global placement. There are no
+region or group constraints, so the units settle between the macros and pins
+they talk to. The table gives the median position of each unit's flops after
+placement in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - x (um)
+     - y (um)
+     - Region
+   * - ``tx_ingress``
+     - 102
+     - 156
+     - under the north gap, between the transmit pairs
+   * - ``fold_unit`` (with the window register)
+     - 134
+     - 87
+     - centre, just south of the transmit band
+   * - ``fit_accumulators``
+     - 165
+     - 40
+     - south of the centre
+   * - ``obs_ingress``
+     - 20
+     - 52
+     - west, just north of the observation banks
+   * - ``solver``
+     - 219
+     - 72
+     - east
+   * - ``align_sequencer``
+     - 225
+     - 116
+     - east
+   * - ``control_regs``
+     - 221
+     - 141
+     - east, beside the tap table
+   * - ``stream_output``
+     - 239
+     - 28
+     - south-east
+   * - core root gate
+     - 210
+     - 5
+     - south edge, beside the ``core_clk`` pin
+   * - tx root gate
+     - 203
+     - 119
+     - under the east end of the transmit band
+
+Note that the root gates sit where placement put them. The core gate lands
+next to its pin on the south edge rather than at the centre, so the wire from
+the pin to the centre becomes part of the tree behind the gate.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Range
+     - Layer
+   * - north
+     - ``tx_clk``, ``tx_rst_n``, ``tx_data``, ``tx_trigger``
+     - x 92 to 108
+     - M5
+   * - west
+     - ``orx_clk``, ``orx_rst_n``, ``orx_data``
+     - y 44 to 90
+     - M4
+   * - east
+     - ``m_axis_*``, ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``, ``irq``
+     - whole edge
+     - M4
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``shift_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``occ_core_pulses``,
+       ``occ_tx_pulses``
+     - whole edge
+     - M5
+
+Pins are at least two tracks apart. They are placed once at the floorplan
+and again after a first global placement without them, so that each pin
+lands near its own logic within its range.
+
+Power grid
+~~~~~~~~~~
+
+There is one supply domain with the nets ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch per net
+   * - M1, M2
+     - rails along every row
+     - 0.018 um
+     - one row
+   * - M5
+     - vertical straps
+     - 0.12 um
+     - 10.8 um
+   * - M6
+     - horizontal straps
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical straps over the full core height, the block's supply pins
+     - 0.544 um
+     - 21.6 um
+   * - M5 over each macro
+     - vertical straps down to the macro's M4 supply bars
+     - 0.12 um
+     - 2.7 um
+
+The rails reach M5 through stacked vias, and M5, M6 and M7 are joined where
+they cross. The core M5 straps stop 2 um short of every macro, where the
+macro's own straps take over and tie into M6.
+
+Halos and routing
+~~~~~~~~~~~~~~~~~
+
+Rows are cut 2 um around every macro, so no standard cell, tap or end cell
+is placed within 2 um of one. That leaves 8 um of rows in each transmit
+channel and 2 um in each observation channel. The macros block M1 to M4, so
+wires cross them on M5 to M7. Signals route on M2 to M7 and clocks on M4 to
+M7. M1 carries only cell pins and rails.
 
 Scan
 ----
 
-There are 16 scan chains: 12 for core, 2 for cfg, 1 for tx and 1 for orx.
-Flops are swapped to SDFH after floorplan and stitched by location after
-global placement. SDFH has only QN, so each chain inverts at every stage.
+There are 16 scan chains, and every chain holds flops of one clock domain
+only. The lengths below were measured after stitching, in the run of the
+Floorplan section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Flops
+     - Flops per chain
+   * - core
+     - 0 to 11
+     - 5,103
+     - 425 or 426
+   * - cfg
+     - 12 and 13
+     - 669
+     - 334 and 335
+   * - tx
+     - 14
+     - 607
+     - 607
+   * - orx
+     - 15
+     - 350
+     - 350
+
+The tx chain is the longest, so a load at 100 MHz takes 6.07 us.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Flops are swapped to
+``SDFHx1`` after the floorplan and stitched by location after global
+placement. A flop belongs to the domain whose functional clock port its clock
+pin traces back to. Each domain is cut into vertical strips of equal flop
+count, one strip per chain, and each strip is threaded as a snake in bands of
+ten rows. ``SDFH`` has only QN, so the data inverts at every stage, and
+``scan_out[i]`` is a buffer on the last QN. The core chains must lie within
+10% of each other in length.
+
 OCC counters, ``scan_en`` synchronizers and reset synchronizers are not
 scanned, and no chain ends on a synchronizer's first stage.
 ``occ_core_pulses`` and ``occ_tx_pulses`` are static during a pattern, and a
 pattern programs pulses in one domain only.
+
+Ports
+~~~~~
+
+The scan and OCC ports have these budgets, as external delays against the
+mean clock arrival at their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Modes
+     - Clock
+     - Max
+     - Min
+   * - ``scan_in[15:0]``
+     - shift
+     - ``shift_clk``
+     - 4.0 ns
+     - 0
+   * - ``scan_out[15:0]``
+     - shift
+     - ``shift_clk``
+     - 4.0 ns
+     - 0
+   * - ``core_rst_n``, ``tx_rst_n``, ``orx_rst_n``, ``cfg_rst_n``
+     - shift, capture
+     - ``shift_clk``
+     - 4.0 ns
+     - 0
+   * - ``occ_core_pulses[1:0]``
+     - all
+     - ``core_clk``
+     - 444.4 ps
+     - 0
+   * - ``occ_tx_pulses[1:0]``
+     - all
+     - ``tx_clk``
+     - 508.6 ps
+     - 0
+
+The OCC programs get half a period of the raw clock that loads them. They
+are static through a pattern, so the budget only keeps those paths short.
+``test_mode`` and ``scan_en`` are held constant within each mode and have no
+budget. ``scan_en`` reaches the core and tx roots through their
+synchronizers, and the tester rules that follow from them are in the
+integration notes.
+
+Power
+-----
+
+The converter clocks never stop, while an alignment runs only once every few
+milliseconds. We therefore gate core and tx at their roots whenever they have
+nothing to do, with the same ICG that serves as the OCC gate. In ``func`` the
+gates are open while:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - Gate open while
+   * - core
+     - the sequencer is busy, ``START`` or a tap write is pending in cfg, or
+       ``core_rst_n`` is asserted
+   * - tx
+     - tx is in its arm handshake, armed or capturing, core's tx wake level
+       reads 1 after its two synchronizer flops, or ``tx_rst_n`` is asserted
+   * - orx, cfg
+     - always (not gated)
+
+A ``START`` opens core, which wakes tx for the capture only and lets it
+close again when the capture is done. Core closes after ``DONE``. A tap
+write opens core for the write alone. Between alignments the
+following keep running:
+
+* the cfg tree (register file, AXI4-Lite slave, tap staging),
+* the orx tree (obs FIFO write side, orx capture control),
+* the ungated flops of the core and tx roots (``scan_en`` synchronizers, OCC
+  counter, and in tx the wake synchronizer), the two ICGs and the test
+  muxes,
+* the leakage of every cell and macro.
+
+Idle target
+~~~~~~~~~~~
+
+Standard-cell power when idle must be at most 15% of its power at full load,
+at TT with every converter clock running. We take a fit pass as full load.
+A first estimate counts flop clock edges. Idle, the 669 cfg flops run at
+562.5 MHz and the 350 orx flops at 245.76 MHz, 462 x 10^9 edges a second.
+A fit pass adds the 5,103 core flops at 1.125 GHz while tx is shut, for
+6,203 x 10^9. The idle clock load is then 7.5% of full load. This leaves out
+leakage, which is the same in both states, and all data activity, so the
+measured ratio will differ.
+
+The ratio will be measured on the routed design by our own script. It reads
+two activity windows from the workload testbench run, one over a fit pass
+and one over an idle stretch after ``DONE`` with all four functional clocks
+running and both root gates shut, and reports the standard-cell power of
+each at TT with the macros left out. It has not been run yet.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop inside the block, from the M7 supply pins to the cells, is
+held to 3% of the supply on each rail, ``VDD`` and ``VSS``. The analysis
+takes these macro powers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Power each
+     - Total
+   * - ``fakeram_256x128``
+     - 8
+     - 3.0 mW
+     - 24 mW
+   * - ``fakeram7_256x32``
+     - 8
+     - 1.0 mW
+     - 8 mW
+   * - ``fakeram7_64x256``
+     - 1
+     - 2.0 mW
+     - 2 mW
+
+The standard cells take their power from the workload activity. The
+transmit banks draw the most and sit under the north edge, where each bank
+gets six M5 straps of its own per net (2.7 um pitch over 16.72 um) tied to
+the M6 straps above. The analysis runs in sign-off on the routed design and
+has not been run yet.

@@ -1,0 +1,150 @@
+# Heron-ORX implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN      ?= heron_orx
+DESIGN_JSON ?= design.json
+THREADS     ?= 4
+BUILD       ?= build/$(DESIGN)
+SIGNOFF_TOML ?= signoff/$(DESIGN).toml
+
+SDC_FUNC    ?= constraints/func.sdc
+SDC_SHIFT   ?= constraints/shift.sdc
+SDC_CAPTURE ?= constraints/capture.sdc
+SDC_ALL     ?= $(sort $(wildcard constraints/*.sdc) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(wildcard /opt/signoff/sdc.tcl))
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+
+# kit views, read in place
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VT_TAGS      := LVT RVT SLVT
+MACROS       := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+
+define corner_libs
+$(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+endef
+
+SS_LIBS    := $(strip $(call corner_libs,SS))
+FLOP_LIB   := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+export FLOW_DIR    := $(CURDIR)/flow
+export OUT_DIR     := $(BUILD)
+export TOP         := $(DESIGN)
+export THREADS
+export SS_LIBS MACRO_LIBS FLOP_LIB TECH_LEF CELL_LEFS MACRO_LEFS
+export SDC_FUNC SDC_SHIFT SDC_CAPTURE
+
+FLOW_LIB := flow/settings.tcl flow/lib.tcl
+
+# A stage reruns only when the checksum of its inputs changes. The stamp is
+# rewritten only then, so file dates alone never trigger a rerun.
+define stamp
+@mkdir -p $(BUILD)/stamps $(BUILD)/reports $(BUILD)/logs
+@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one tool, keep its log, and show the log's end when it fails.
+define run
+@start=$$(date +%s); \
+  $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
+endef
+
+.PHONY: all synth floorplan place cts_trial reports check check_damaged ci clean FORCE
+FORCE:
+
+all: reports cts_trial
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts_trial: $(BUILD)/reports/cts_trial.txt
+reports: $(BUILD)/reports/timing.txt
+
+# Synthesis
+$(BUILD)/stamps/synth: FORCE
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl $(SS_LIBS) $(MACRO_LIBS),$(DESIGN))
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	$(call run,1_synth,RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS)" $(YOSYS) -c flow/synth.tcl)
+	@grep -E "Number of cells|Chip area" $(BUILD)/reports/synth_stat.txt | tail -2
+
+# Floorplan, power grid and scan swap
+$(BUILD)/stamps/floorplan: FORCE
+	$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_LIB),)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan
+	$(call run,2_floorplan,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
+
+# Placement and scan stitching
+$(BUILD)/stamps/place: FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_LIB) $(SDC_ALL),)
+
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/place
+	$(call run,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
+
+# Trial clock tree on a copy of the placed design
+$(BUILD)/stamps/cts_trial: FORCE
+	$(call stamp,$(BUILD)/3_place.odb flow/cts_trial.tcl $(FLOW_LIB) $(SDC_ALL),)
+
+$(BUILD)/reports/cts_trial.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/cts_trial
+	$(call run,4_cts_trial,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_trial.tcl)
+	@cat $@
+
+# Reports after placement, one session a mode
+MODES := func shift capture
+
+$(BUILD)/stamps/reports: FORCE
+	$(call stamp,$(BUILD)/3_place.odb flow/report.tcl $(FLOW_LIB) $(SDC_ALL),)
+
+$(BUILD)/reports/timing_%.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/reports
+	$(call run,5_report_$*,MODE=$* $(OPENROAD) -exit -no_init -threads 1 flow/report.tcl)
+
+$(BUILD)/reports/timing.txt: $(foreach mode,$(MODES),$(BUILD)/reports/timing_$(mode).txt)
+	cat $^ $(BUILD)/reports/design.txt > $@
+	@cat $@
+
+# Floorplan and scan check
+check: $(BUILD)/3_place.odb
+	@CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  | tee $(BUILD)/logs/check.log | grep -E "^(FAIL|check_floorplan)"
+
+# The check must reject a copy with a bank turned away from its channel, a
+# cut chain and a pin on the wrong edge.
+check_damaged: $(BUILD)/3_place.odb
+	@DAMAGE_IN=$(BUILD)/3_place.odb DAMAGE_OUT=$(BUILD)/damaged.odb \
+	  $(OPENROAD) -exit -no_init scripts/damage.tcl > $(BUILD)/logs/damage.log
+	@if CHECK_DB=$(BUILD)/damaged.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(BUILD)/logs/check_damaged.log; then \
+	  echo "check_floorplan passed a damaged database"; exit 1; fi
+	@grep -E "^FAIL" $(BUILD)/logs/check_damaged.log
+	@echo "check_floorplan rejected the damaged database"
+
+ci:
+	$(SIGNOFF) run $(SIGNOFF_TOML) --only lock,design,bench
+	$(MAKE) place
+	$(SIGNOFF) run $(SIGNOFF_TOML) --early $(BUILD)/3_place.odb
+	$(MAKE) check
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,131 @@
+# Trial clock tree on a copy of the placed design, for insertion and skew
+
+source $::env(FLOW_DIR)/lib.tcl
+
+flow_read_db $build_dir/3_place.odb
+flow_read_sdc $::env(SDC_FUNC)
+flow_set_layers
+flow_dont_use
+
+# The platform's clock wire estimate is 51 ohm/um, while the tree will be
+# routed on M5 at 19 ohm/um.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the flops, so they are taken off and hung on the register
+# tree afterwards.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach macro [flow_macros] {
+    set iterm [$macro findITerm clk]
+    lappend macro_clocks $macro
+    $iterm disconnect
+}
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
+
+# A leaf buffer drives flop clock pins, and its clock comes through a root gate.
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        switch -glob [[$driver getMaster] getName] {
+            ICG* {return 1}
+            BUF* - CKINV* - INV* {set net [[$driver findITerm A] getNet]}
+            default {return 0}
+        }
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+        continue
+    }
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match {[SD]DF*} [[[$iterm getInst] getMaster] getName]]} {
+            set drives_flops 1
+            break
+        }
+    }
+    if {$drives_flops && [behind_gate $net] && [flow_net_domain $net] eq "core"} {
+        lappend leaves $inst
+    }
+}
+if {[llength $leaves] == 0} {
+    flow_fail "no leaf buffer of the core tree found"
+}
+
+foreach macro $macro_clocks {
+    set pin [[$macro findITerm clk] getBBox]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    [$macro findITerm clk] connect [[$best findITerm Y] getNet]
+}
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Insertion and skew at every register and macro behind each root gate
+set arrivals {}
+foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */clk]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {![string match {[SD]DF*} [$master getName]] && ![$master isBlock]} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![behind_gate $net]} {
+        continue
+    }
+    dict lappend arrivals [flow_net_domain $net] [get_property $pin arrival_max_rise]
+}
+
+set lines {}
+foreach domain {core tx} {
+    if {![dict exists $arrivals $domain]} {
+        flow_fail "no sinks found behind the $domain root gate"
+    }
+    set values [dict get $arrivals $domain]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set skew [expr {$latest - $earliest}]
+    lappend lines [format "%-4s %5d sinks  insertion %6.1f ps (target %d)  skew %6.1f ps (target %d)  %s" \
+        $domain [llength $values] $latest $insertion_target_ps $skew $skew_target_ps \
+        [expr {$latest <= $insertion_target_ps && $skew <= $skew_target_ps ? "met" : "missed"}]]
+}
+
+set buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        incr buffers
+    }
+}
+lappend lines "clock buffers $buffers"
+flow_write_report cts_trial.txt [join $lines \n]
+flow_write_report cts_trial_latency.txt [flow_capture {report_clock_latency -clocks {core_clk tx_clk}}]
+
+write_db $build_dir/4_cts_trial.odb

@@ -1,0 +1,266 @@
+# Procedures shared by the OpenROAD stages
+
+source $::env(FLOW_DIR)/settings.tcl
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(OUT_DIR)
+set report_dir $build_dir/reports
+
+proc flow_fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+proc flow_read_libraries {} {
+    global platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+proc flow_read_lefs {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+}
+
+proc flow_read_db {odb} {
+    flow_read_libraries
+    read_db $odb
+}
+
+proc flow_write_report {name text} {
+    global report_dir
+    set file [open $report_dir/$name w]
+    puts $file [string trimright $text]
+    close $file
+}
+
+proc flow_capture {script} {
+    sta::redirect_string_begin
+    set status [catch {uplevel 1 $script} message]
+    set text [sta::redirect_string_end]
+    if {$status} {
+        error $message
+    }
+    return $text
+}
+
+# A query inside the SDC that matches nothing stops the read. OpenSTA would
+# only warn and drop the constraint, which hides a renamed register.
+proc flow_read_sdc {path} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::flow_plain_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow_plain_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set status [catch {read_sdc $path} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_plain_$query ::$query
+    }
+    if {$status} {
+        flow_fail "$path: $message"
+    }
+}
+
+proc flow_check_constraints {mode} {
+    set text [flow_capture {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}]
+    if {[string trim $text] ne ""} {
+        puts $text
+        flow_fail "$mode: check_setup found unconstrained endpoints, unclocked registers or loops"
+    }
+}
+
+proc flow_macros {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return [lsort -command flow_compare_names $macros]
+}
+
+proc flow_compare_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+# Macros must lie inside the core, on the site and row grid, and clear of
+# each other.
+proc flow_check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set macros [flow_macros]
+    set errors 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            puts "macro $name is [$inst getPlacementStatus], not fixed"
+            incr errors
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr errors
+        }
+        if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
+            puts "macro $name is off the placement grid"
+            incr errors
+        }
+    }
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set a [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set b [[lindex $macros $j] getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                puts "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+                incr errors
+            }
+        }
+    }
+    if {$errors > 0} {
+        flow_fail "$errors illegal macro placements"
+    }
+}
+
+# check_power_grid takes about half a minute a net at full size, so the
+# floorplan checks only the pins and the placed database also the grid.
+proc flow_check_supply {{grid 1}} {
+    set errors 0
+    set supply_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set cell [$master getName]
+        if {![dict exists $supply_pins $cell]} {
+            set pins {}
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    lappend pins [$mterm getName] [$mterm getSigType]
+                }
+            }
+            dict set supply_pins $cell $pins
+        }
+        foreach {pin type} [dict get $supply_pins $cell] {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                puts "supply pin [$inst getName]/$pin is not on a $type net"
+                incr errors
+            }
+        }
+    }
+    if {$errors > 0} {
+        flow_fail "$errors unconnected supply pins"
+    }
+    foreach net [expr {$grid ? {VDD VSS} : {}}] {
+        if {[catch {check_power_grid -net $net} message]} {
+            flow_fail "power grid of $net: $message"
+        }
+    }
+}
+
+# The domain of a flop is the functional clock port that its clock pin
+# traces back to, through buffers, the root gate and the test mux.
+proc flow_clock_domain {inst} {
+    flow_net_domain [[$inst findITerm CLK] getNet]
+}
+
+proc flow_net_domain {net} {
+    set domains {core_clk core tx_clk tx orx_clk orx cfg_clk cfg}
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            set port [$bterm getName]
+            if {[dict exists $domains $port]} {
+                return [dict get $domains $port]
+            }
+            return ""
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [[$driver getInst] getMaster]
+        switch -glob [$cell getName] {
+            ICG* {set pin CLK}
+            AO22* {set pin A1}
+            BUF* - CKINV* - INV* - HB* {set pin A}
+            default {return ""}
+        }
+        set net [[[$driver getInst] findITerm $pin] getNet]
+    }
+    return ""
+}
+
+# A flop whose clock reaches its port without a test mux never sees
+# shift_clk, so it cannot sit on a chain (the OCC flops, for example).
+proc flow_behind_test_mux {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        switch -glob [[$driver getMaster] getName] {
+            AO22* {return 1}
+            ICG* {set pin CLK}
+            BUF* - CKINV* - INV* - HB* {set pin A}
+            default {return 0}
+        }
+        set net [[$driver findITerm $pin] getNet]
+    }
+    return 0
+}
+
+proc flow_is_flop {inst} {
+    string match {DFF*} [[$inst getMaster] getName]
+}
+
+proc flow_is_scan_flop {inst} {
+    string match {SDF*} [[$inst getMaster] getName]
+}
+
+proc flow_set_layers {} {
+    global min_routing_layer max_routing_layer min_clock_layer platform_dir
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set_routing_layers -clock $min_clock_layer-$max_routing_layer
+}
+
+proc flow_dont_use {} {
+    global place_dont_use
+    set_dont_use [get_lib_cells -quiet $place_dont_use]
+}
+
+proc flow_pin_constraints {} {
+    global pin_sides tx_gap orx_pin_span
+    foreach {side patterns} $pin_sides {
+        switch $side {
+            top {set region "top:[lindex $tx_gap 0]-[lindex $tx_gap 1]"}
+            left {set region "left:[lindex $orx_pin_span 0]-[lindex $orx_pin_span 1]"}
+            default {set region "$side:*"}
+        }
+        set_io_pin_constraint -pin_names [get_ports $patterns] -region $region
+    }
+}

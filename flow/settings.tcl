@@ -1,0 +1,62 @@
+# Heron-ORX flow settings, by stage
+
+# Synthesis
+set core_period_ps 888.889
+set synth_vt {LVT RVT SLVT}
+set flop_vt_tag L
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE* FILLER* DECAP* TAPCELL*}
+set flop_dont_use {DFFHQx4* DFFL* SDF* ICG* DHL* DLL*}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set slvt_share_max 0.32
+
+# Floorplan
+set core_utilization 0.54
+set aspect_ratio 1.5
+set utilization_tolerance 0.01
+set core_margin {1.08 1.08}
+set macro_halo 2.0
+set tx_pair_channel 12.0
+set tx_gap {92.0 108.0}
+set obs_pair_channel 6.0
+set orx_pin_span {44.0 90.0}
+
+set pin_sides {
+    top    {tx_clk tx_rst_n tx_data* tx_trigger}
+    left   {orx_clk orx_rst_n orx_data*}
+    right  {m_axis_* cfg_clk cfg_rst_n s_axil_* irq}
+    bottom {core_clk core_rst_n shift_clk test_mode scan_en scan_in* scan_out* occ_core_pulses* occ_tx_pulses*}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set pdn_pin_layer M7
+set pdn_strap_pitch 10.8
+set pdn_m7_pitch 21.6
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Scan
+set scan_cell SDFHx1_ASAP7_75t_$flop_vt_tag
+set scan_chains {core 12 cfg 2 tx 1 orx 1}
+set scan_balance 0.10
+set scan_exclude {*_root.se_meta* *_root.se_sync* *_root.occ_count* *_root.u_reset.*}
+# braces keep the brackets literal for string match
+set scan_sync_first [list {*stage_q\[0\]*} {*se_meta*}]
+
+# Placement
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG* DHL* DLL* FILLER* DECAP* TAPCELL*}
+set place_density 0.62
+set place_routability 0
+set tap_distance 25
+
+# Trial clock tree
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_wire_layer M5
+set insertion_target_ps 350
+set skew_target_ps 80

@@ -1,0 +1,175 @@
+// Stream output
+//
+// The four model products of a sample are combined into m = g * r, rounded,
+// saturated and paired with the observed sample, one beat per slot. Beats
+// enter a two-entry buffer whose head drives the port. When both entries
+// will be full at the end of a slot, hold is raised so that the whole pass
+// pipeline stops on a slot boundary, which keeps every beat with tready low
+// for any time.
+module stream_output (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              advance,
+    input  logic              second_cycle,
+    input  logic              output_mode,
+
+    input  logic              model_valid,
+    input  logic              model_used,
+    input  logic              model_last,
+    input  logic [31:0]       model_obs,
+    input  logic [3:0][1:0][36:0] model_products,
+
+    output logic              hold,
+    output logic              output_done,
+
+    output logic [63:0]       m_axis_tdata,
+    output logic              m_axis_tvalid,
+    output logic              m_axis_tlast,
+    input  logic              m_axis_tready
+);
+
+    // model sample, rounded at bit 16
+    //
+    // Each product arrives as two rows modulo 2^37, with gQ*rQ negated and
+    // the rounding constant already added.
+    function automatic logic [36:0] prefix_add(input logic [36:0] a, input logic [36:0] b);
+        logic [36:0] generate_bits;
+        logic [36:0] propagate_bits;
+        generate_bits = a & b;
+        propagate_bits = a ^ b;
+        for (int span = 1; span < 37; span = span * 2) begin
+            for (int position = 36; position >= span; position--) begin
+                generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+                propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
+            end
+        end
+        return (a ^ b) ^ {generate_bits[35:0], 1'b0};
+    endfunction
+
+    function automatic logic [36:0] model_sum(input logic [1:0][36:0] first, input logic [1:0][36:0] second);
+        logic [36:0] sum_a;
+        logic [36:0] carry_a;
+        logic [36:0] sum_b;
+        logic [36:0] carry_b;
+        sum_a = first[0] ^ first[1] ^ second[0];
+        carry_a = ((first[0] & first[1]) | (first[0] & second[0]) | (first[1] & second[0])) << 1;
+        sum_b = sum_a ^ carry_a ^ second[1];
+        carry_b = ((sum_a & carry_a) | (sum_a & second[1]) | (carry_a & second[1])) << 1;
+        return prefix_add(sum_b, carry_b);
+    endfunction
+
+    logic signed [36:0] model_sum_i;
+    logic signed [36:0] model_sum_q;
+
+    assign model_sum_i = model_sum(model_products[0], model_products[3]);
+    assign model_sum_q = model_sum(model_products[2], model_products[1]);
+
+    logic               stage_valid;
+    logic               stage_used;
+    logic               stage_last;
+    logic [31:0]        stage_obs;
+    logic signed [20:0] stage_i;
+    logic signed [20:0] stage_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+        end else if (advance && second_cycle) begin
+            stage_valid <= model_valid && output_mode;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance && second_cycle) begin
+            stage_i <= 21'(model_sum_i >>> 16);
+            stage_q <= 21'(model_sum_q >>> 16);
+            stage_used <= model_used;
+            stage_last <= model_last;
+            stage_obs <= model_obs;
+        end
+    end
+
+    // beat
+    function automatic logic [15:0] saturate(input logic [20:0] value);
+        if (value[20:15] == 6'b000000 || value[20:15] == 6'b111111) begin
+            return value[15:0];
+        end else begin
+            return {value[20], {15{!value[20]}}};
+        end
+    endfunction
+
+    logic        push;
+    logic [63:0] beat;
+
+    assign push = advance && !second_cycle && stage_valid;
+    assign beat[63:48] = stage_used ? saturate(stage_i) : 16'h0000;
+    assign beat[47:32] = stage_used ? saturate(stage_q) : 16'h0000;
+    assign beat[31:0] = stage_obs;
+
+    // two-entry buffer
+    logic        spare_valid;
+    logic        spare_last;
+    logic [63:0] spare_data;
+    logic        move;
+    logic        head_valid_next;
+    logic        spare_valid_next;
+
+    assign move = m_axis_tready || !m_axis_tvalid;
+
+    always_comb begin
+        if (move) begin
+            head_valid_next = spare_valid || push;
+            spare_valid_next = spare_valid && push;
+        end else begin
+            head_valid_next = 1'b1;
+            spare_valid_next = spare_valid || push;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            m_axis_tvalid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            m_axis_tvalid <= head_valid_next;
+            spare_valid <= spare_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            spare_data <= beat;
+            spare_last <= stage_last;
+        end
+        if (move) begin
+            m_axis_tdata <= spare_valid ? spare_data : beat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            m_axis_tlast <= 1'b0;
+        end else if (move) begin
+            m_axis_tlast <= spare_valid ? spare_last : stage_last;
+        end
+    end
+
+    // Hold is decided at the end of a slot, or in any cycle while held,
+    // because the next push can only come at the end of a first cycle.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold <= 1'b0;
+        end else if (hold || second_cycle) begin
+            hold <= head_valid_next && spare_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            output_done <= 1'b0;
+        end else begin
+            output_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+        end
+    end
+
+endmodule
