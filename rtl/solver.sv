@@ -187,18 +187,15 @@ module solver (
   logic [19:0] sum_mask;
   logic [4:0]  sum_shift;
 
-  always_comb begin
-    sum_mask = '0;
-    sum_mask = sum_mask | (sum_rr[46:27] ^ {20{sum_rr[47]}});
-    sum_mask = sum_mask | (sum_pp[46:27] ^ {20{sum_pp[47]}});
-    sum_mask = sum_mask | (sum_rp_re[46:27] ^ {20{sum_rp_re[47]}});
-    sum_mask = sum_mask | (sum_rp_im[46:27] ^ {20{sum_rp_im[47]}});
-    sum_mask = sum_mask | (sum_ry_re[46:27] ^ {20{sum_ry_re[47]}});
-    sum_mask = sum_mask | (sum_ry_im[46:27] ^ {20{sum_ry_im[47]}});
-    sum_mask = sum_mask | (sum_py_re[46:27] ^ {20{sum_py_re[47]}});
-    sum_mask = sum_mask | (sum_py_im[46:27] ^ {20{sum_py_im[47]}});
-    sum_mask = sum_mask | (sum_yy[46:27] ^ {20{sum_yy[47]}});
-  end
+  assign sum_mask = (sum_rr[46:27] ^ {20{sum_rr[47]}})
+                  | (sum_pp[46:27] ^ {20{sum_pp[47]}})
+                  | (sum_rp_re[46:27] ^ {20{sum_rp_re[47]}})
+                  | (sum_rp_im[46:27] ^ {20{sum_rp_im[47]}})
+                  | (sum_ry_re[46:27] ^ {20{sum_ry_re[47]}})
+                  | (sum_ry_im[46:27] ^ {20{sum_ry_im[47]}})
+                  | (sum_py_re[46:27] ^ {20{sum_py_re[47]}})
+                  | (sum_py_im[46:27] ^ {20{sum_py_im[47]}})
+                  | (sum_yy[46:27] ^ {20{sum_yy[47]}});
 
   assign sum_shift = 5'(bit_length(64'(sum_mask)));
 
@@ -863,14 +860,14 @@ module solver (
     if (running_q) begin
       case (cycle_q)
         7'd1: begin
-          rr_q <= rr_q >>> sum_shift_q;
-          pp_q <= pp_q >>> sum_shift_q;
-          rp_re_q <= rp_re_q >>> sum_shift_q;
-          rp_im_q <= rp_im_q >>> sum_shift_q;
-          ry_re_q <= ry_re_q >>> sum_shift_q;
-          ry_im_q <= ry_im_q >>> sum_shift_q;
-          py_re_q <= py_re_q >>> sum_shift_q;
-          py_im_q <= py_im_q >>> sum_shift_q;
+          rr_q <= 48'(28'(rr_q >>> sum_shift_q));
+          pp_q <= 48'(28'(pp_q >>> sum_shift_q));
+          rp_re_q <= 48'(28'(rp_re_q >>> sum_shift_q));
+          rp_im_q <= 48'(28'(rp_im_q >>> sum_shift_q));
+          ry_re_q <= 48'(28'(ry_re_q >>> sum_shift_q));
+          ry_im_q <= 48'(28'(ry_im_q >>> sum_shift_q));
+          py_re_q <= 48'(28'(py_re_q >>> sum_shift_q));
+          py_im_q <= 48'(28'(py_im_q >>> sum_shift_q));
           bound_high_q <= gain_bound_high;
           bound_low_q <= gain_bound_low;
         end
