@@ -87,9 +87,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=resets_alone",
+      "+test=resets_min +seed=3",
+      "+test=idle_capture +seed=4",
+      "+test=trigger",
+      "+test=phases",
+      "+test=edges",
+      "+test=cfg_phase",
+      "+test=gain_phase",
+      "+test=errors",
+      "+test=requests"
     ]
   },
   "spec": "doc/specification.rst",

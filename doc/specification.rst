@@ -381,6 +381,12 @@ read 0 it holds the pulse enable high for that many cycles (0, 1 or 2; the
 value 3 counts as 2). The ICG latch then passes exactly that many full
 pulses, with no truncated pulse.
 
+The tester must lower ``scan_en`` while ``shift_clk`` is low and at least
+three functional clock periods before the next ``shift_clk`` rising edge.
+If ``scan_en`` fell during a high phase of ``shift_clk``, the open ICG latch
+would hold the gate open while the mux changed over and pass a truncated
+pulse.
+
 orx and cfg have a test mux only, selected by ``test_mode``.
 
 Idle gate requests:

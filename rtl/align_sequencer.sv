@@ -112,6 +112,7 @@ module align_sequencer (
   localparam logic signed [33:0] DELAY_LIMIT = 34'sd268435456;
 
   state_t state_q;
+  logic [1:0] settle_q;
 
   // settings copied at START
   logic [3:0]  iterations_q;
@@ -242,6 +243,7 @@ module align_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
+      settle_q <= '0;
       tx_wake_q <= 1'b0;
       orx_arm_q <= 1'b0;
       tx_arm_q <= 1'b0;
@@ -289,6 +291,7 @@ module align_sequencer (
         IDLE: begin
           if (take_start) begin
             state_q <= WAKE;
+            settle_q <= '0;
             tx_wake_q <= 1'b1;
             pass_count_q <= '0;
             gain_i_q <= '0;
@@ -300,11 +303,13 @@ module align_sequencer (
           end
         end
 
-        // Aborts are not looked at before ARM_ORX. The reset level
-        // synchronizers may hold a stale value from before the core gate
-        // closed, and the wait for tx_running gives them time to clear.
+        // Every core synchronizer may hold a stale value from before the
+        // core gate closed, so WAKE lasts at least three cycles and aborts
+        // are looked at only from ARM_ORX on.
         WAKE: begin
-          if (tx_running) begin
+          if (settle_q != 2'd3) begin
+            settle_q <= settle_q + 2'd1;
+          end else if (tx_running) begin
             state_q <= ARM_ORX;
             orx_arm_q <= 1'b1;
           end

@@ -218,7 +218,9 @@ module control_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (ar_take) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else if (ar_take) begin
       rdata_q <= read_value;
     end
   end

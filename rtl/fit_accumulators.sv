@@ -1,10 +1,13 @@
 // Correlation multipliers and sums
 //
-// Each slot brings r in its second cycle and rho one cycle later, and the
-// nine 18 x 18 multipliers then work through the eighteen products of the
-// sample over the two cycles of the next slot. Every sum adds one product per
-// cycle, so each accumulator is a single 48-bit add. In an output pass four
-// of the multipliers form the model products g * r for the stream instead.
+// Each slot brings r in its first cycle and rho in its second, and in the
+// next slot the nine 18 x 18 Booth multipliers work through the eighteen
+// products of the sample, two per multiplier. A multiply takes two stages
+// (operand select with Booth encoding, then partial products reduced to a
+// carry-save pair), and the sums accumulate in carry-save form, one product
+// per cycle. Three cycles after the last product the sums are resolved. In
+// an output pass four of the multipliers form the model products g * r
+// instead.
 module fit_accumulators (
     input  logic               clk,
     input  logic               rst_n,
@@ -36,26 +39,30 @@ module fit_accumulators (
 );
 
     // operands, held for the two cycles of a slot
+    logic signed [17:0] r_first_i;
+    logic signed [17:0] r_first_q;
     logic signed [17:0] r_i;
     logic signed [17:0] r_q;
-    logic signed [17:0] rho_i;
-    logic signed [17:0] rho_q;
+    logic signed [17:0] p_i;
+    logic signed [17:0] p_q;
     logic [31:0]        observed;
     logic               slot_valid;
     logic               slot_used;
     logic               slot_last;
 
     always_ff @(posedge clk) begin
-        if (advance) begin
-            rho_i <= filter_i;
-            rho_q <= filter_q;
+        if (advance && !second_cycle) begin
+            r_first_i <= filter_i;
+            r_first_q <= filter_q;
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance && second_cycle) begin
-            r_i <= filter_i;
-            r_q <= filter_q;
+            r_i <= r_first_i;
+            r_q <= r_first_q;
+            p_i <= filter_i;
+            p_q <= filter_q;
             slot_used <= sample_used;
             slot_last <= sample_last;
             if (sample_valid) begin
@@ -84,21 +91,14 @@ module fit_accumulators (
         end
     end
 
-    // Rho sits in the filter register during the first cycle and in rho_i/q
-    // during the second.
-    logic signed [17:0] p_i;
-    logic signed [17:0] p_q;
+    // operand schedule
     logic signed [17:0] y_i;
     logic signed [17:0] y_q;
-
-    assign p_i = operand_second ? rho_i : filter_i;
-    assign p_q = operand_second ? rho_q : filter_q;
-    assign y_i = 18'($signed(observed[31:16]));
-    assign y_q = 18'($signed(observed[15:0]));
-
-    // operand schedule
     logic signed [17:0] left [9];
     logic signed [17:0] right [9];
+
+    assign y_i = 18'($signed(observed[31:16]));
+    assign y_q = 18'($signed(observed[15:0]));
 
     always_comb begin
         if (!operand_second) begin
@@ -154,11 +154,74 @@ module fit_accumulators (
         end
     end
 
-    // Booth multipliers, each leaving its product as two rows modulo 2^48.
-    // The row signs are carried as inverted top bits, and the constant that
-    // this leaves out rides in the row of digit signs.
-    localparam int WIDTH = 48;
+    // The imaginary sums subtract their second product, and the model
+    // subtracts gQ*rQ, so those multipliers negate. The model's rounding
+    // constant (bit 15) rides in the sign rows of gI*rI and gI*rQ, where the
+    // digit signs only use even bits.
+    logic [8:0] negate;
+    logic [8:0] round;
+
+    always_comb begin
+        negate = '0;
+        round = '0;
+        if (output_mode) begin
+            negate[5] = 1'b1;
+            round[2] = 1'b1;
+            round[4] = 1'b1;
+        end else if (operand_second) begin
+            negate[3] = 1'b1;
+            negate[5] = 1'b1;
+            negate[7] = 1'b1;
+        end
+    end
+
+    // Booth encoding, three bits a digit: times one, times two, negative
     localparam int DIGITS = 9;
+
+    function automatic logic [3*DIGITS-1:0] booth_encode(input logic [17:0] multiplier, input logic invert);
+        logic [18:0] bits;
+        bits = {multiplier, 1'b0};
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            booth_encode[3 * digit] = bits[2 * digit + 1] ^ bits[2 * digit];
+            booth_encode[3 * digit + 1] = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit])
+                                       || (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
+            booth_encode[3 * digit + 2] = bits[2 * digit + 2] ^ invert;
+        end
+    endfunction
+
+    logic [17:0]          multiplicand [9];
+    logic [3*DIGITS-1:0]  digits [9];
+    logic [8:0]           rounding;
+    logic                 operand_add;
+    logic                 operand_count;
+    logic                 operand_last;
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            for (int index = 0; index < 9; index++) begin
+                multiplicand[index] <= left[index];
+                digits[index] <= booth_encode(right[index], negate[index]);
+            end
+            rounding <= round;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            operand_add <= 1'b0;
+            operand_count <= 1'b0;
+            operand_last <= 1'b0;
+        end else if (advance) begin
+            operand_add <= slot_valid && slot_used && !output_mode;
+            operand_count <= slot_valid && slot_used && !output_mode && !operand_second;
+            operand_last <= slot_valid && slot_last && !output_mode && operand_second;
+        end
+    end
+
+    // Partial products, reduced to two rows modulo 2^48. The row signs are
+    // carried as inverted top bits, and the constant that this leaves out,
+    // -2^18 (4^9 - 1) / 3, rides in the row of digit signs.
+    localparam int WIDTH = 48;
     localparam int ROWS = DIGITS + 1;
     localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(-(64'sd262144 * 64'sd87381));
 
@@ -182,32 +245,23 @@ module fit_accumulators (
 
     localparam int LEVELS = tree_levels(ROWS);
 
-    function automatic logic [ROWS*WIDTH-1:0] booth_rows(input logic [17:0] multiplicand, input logic [17:0] multiplier, input logic negate, input logic round);
-        logic [18:0]      bits;
+    function automatic logic [ROWS*WIDTH-1:0] booth_rows(input logic [17:0] value, input logic [3*DIGITS-1:0] code, input logic round_up);
         logic [18:0]      magnitude;
         logic [18:0]      term;
         logic [WIDTH-1:0] signs;
-        logic             one;
-        logic             two;
-        logic             minus;
-        bits = {multiplier, 1'b0};
         signs = ROW_CONSTANT;
-        signs[15] = round;
+        signs[15] = round_up;
         for (int digit = 0; digit < DIGITS; digit++) begin
-            one = bits[2 * digit + 1] ^ bits[2 * digit];
-            two = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit])
-               || (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
-            minus = bits[2 * digit + 2] ^ negate;
-            if (one) begin
-                magnitude = {multiplicand[17], multiplicand};
-            end else if (two) begin
-                magnitude = {multiplicand, 1'b0};
+            if (code[3 * digit]) begin
+                magnitude = {value[17], value};
+            end else if (code[3 * digit + 1]) begin
+                magnitude = {value, 1'b0};
             end else begin
                 magnitude = '0;
             end
-            term = minus ? ~magnitude : magnitude;
+            term = code[3 * digit + 2] ? ~magnitude : magnitude;
             booth_rows[WIDTH * digit +: WIDTH] = WIDTH'({!term[18], term[17:0]}) << (2 * digit);
-            signs[2 * digit] = minus;
+            signs[2 * digit] = code[3 * digit + 2];
         end
         booth_rows[WIDTH * DIGITS +: WIDTH] = signs;
     endfunction
@@ -216,33 +270,12 @@ module fit_accumulators (
         return ((a & b) | (a & c) | (b & c)) << 1;
     endfunction
 
-    // The imaginary sums subtract their second product, and the model
-    // subtracts gQ*rQ, so those multipliers negate. The model's rounding
-    // constant (bit 15) rides in the sign rows of gI*rI and gI*rQ, where the
-    // digit signs only use even bits.
-    logic [8:0] negate;
-    logic [8:0] round;
-
-    always_comb begin
-        negate = '0;
-        round = '0;
-        if (output_mode) begin
-            negate[5] = 1'b1;
-            round[2] = 1'b1;
-            round[4] = 1'b1;
-        end else if (operand_second) begin
-            negate[3] = 1'b1;
-            negate[5] = 1'b1;
-            negate[7] = 1'b1;
-        end
-    end
-
     logic [1:0][WIDTH-1:0] product [9];
 
     for (genvar index = 0; index < 9; index++) begin : g_multiplier
         logic [ROWS-1:0][WIDTH-1:0] rows;
 
-        assign rows = booth_rows(left[index], right[index], negate[index], round[index]);
+        assign rows = booth_rows(multiplicand[index], digits[index], rounding[index]);
 
         for (genvar level = 0; level < LEVELS; level++) begin : g_level
             localparam int COUNT = rows_left(ROWS, level);
@@ -280,65 +313,80 @@ module fit_accumulators (
             product_count <= 1'b0;
             product_last <= 1'b0;
         end else if (advance) begin
-            product_add <= slot_valid && slot_used && !output_mode;
-            product_count <= slot_valid && slot_used && !output_mode && !second_cycle;
-            product_last <= slot_valid && slot_last && !output_mode && second_cycle;
+            product_add <= operand_add;
+            product_count <= operand_count;
+            product_last <= operand_last;
         end
     end
 
-    // Sums. Each cycle adds a product with one carry-save step and two 24-bit
-    // prefix adders. The carry out of the low half reaches the high half one
-    // cycle later, so after the last product one more cycle settles the sum.
-    localparam int HALF = WIDTH / 2;
+    // Each sum is kept as a sum row and a carry row, and a product enters
+    // through two carry-save steps. Once the last product is in, three
+    // resolve cycles add the rows in 16-bit chunks, each chunk taking the
+    // carry that its lower neighbour left in the cycle before.
+    localparam int CHUNK = 16;
+    localparam int CHUNKS = WIDTH / CHUNK;
 
-    // carries into every bit, and the low half's carry out on top
-    function automatic logic [WIDTH:0] carries(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic carry);
-        logic [HALF-1:0] low_generate;
-        logic [HALF-1:0] low_propagate;
-        logic [HALF-1:0] high_generate;
-        logic [HALF-1:0] high_propagate;
-        low_generate = a[HALF-1:0] & b[HALF-1:0];
-        low_propagate = a[HALF-1:0] ^ b[HALF-1:0];
-        high_generate = a[WIDTH-1:HALF] & b[WIDTH-1:HALF];
-        high_propagate = a[WIDTH-1:HALF] ^ b[WIDTH-1:HALF];
-        high_generate[0] = high_generate[0] | (high_propagate[0] & carry);
-        for (int span = 1; span < HALF; span = span * 2) begin
-            for (int position = HALF - 1; position >= span; position--) begin
-                low_generate[position] = low_generate[position] | (low_propagate[position] & low_generate[position - span]);
-                low_propagate[position] = low_propagate[position] & low_propagate[position - span];
-                high_generate[position] = high_generate[position] | (high_propagate[position] & high_generate[position - span]);
-                high_propagate[position] = high_propagate[position] & high_propagate[position - span];
+    // carries into every bit, and the carries out of the lower chunks on top
+    function automatic logic [WIDTH+CHUNKS-2:0] carries(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [CHUNKS-2:0] carry);
+        logic [WIDTH-1:0] generate_bits;
+        logic [WIDTH-1:0] propagate_bits;
+        logic [WIDTH-1:0] into;
+        logic [CHUNKS-2:0] out;
+        generate_bits = a & b;
+        propagate_bits = a ^ b;
+        for (int chunk = 1; chunk < CHUNKS; chunk++) begin
+            generate_bits[CHUNK * chunk] = generate_bits[CHUNK * chunk] | (propagate_bits[CHUNK * chunk] & carry[chunk - 1]);
+        end
+        for (int span = 1; span < CHUNK; span = span * 2) begin
+            for (int position = WIDTH - 1; position >= 0; position--) begin
+                if (position % CHUNK >= span) begin
+                    generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+                    propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
+                end
             end
         end
-        return {low_generate[HALF-1], high_generate[HALF-2:0], carry, low_generate[HALF-2:0], 1'b0};
+        for (int position = 0; position < WIDTH; position++) begin
+            if (position % CHUNK == 0) begin
+                into[position] = position == 0 ? 1'b0 : carry[position / CHUNK - 1];
+            end else begin
+                into[position] = generate_bits[position - 1];
+            end
+        end
+        for (int chunk = 0; chunk < CHUNKS - 1; chunk++) begin
+            out[chunk] = generate_bits[CHUNK * chunk + CHUNK - 1];
+        end
+        return {out, into};
     endfunction
 
-    logic [WIDTH-1:0] total [9];
-    logic [8:0]       pending;
-    logic             settle;
+    logic [WIDTH-1:0]  sum_row [9];
+    logic [WIDTH-1:0]  carry_row [9];
+    logic [CHUNKS-2:0] pending [9];
+    logic [CHUNKS-1:0] resolve;
 
     always_ff @(posedge clk) begin
         if (!rst_n || (pass_start && !pass_output)) begin
             for (int index = 0; index < 9; index++) begin
-                total[index] <= '0;
+                sum_row[index] <= '0;
+                carry_row[index] <= '0;
+                pending[index] <= '0;
             end
-            pending <= '0;
             used_count <= '0;
         end else if (advance) begin
             for (int index = 0; index < 9; index++) begin
-                logic [WIDTH-1:0] sum_row;
-                logic [WIDTH-1:0] carry_row;
-                logic [WIDTH:0]   carry_in;
+                logic [WIDTH-1:0]         partial_sum;
+                logic [WIDTH-1:0]         partial_carry;
+                logic [WIDTH+CHUNKS-2:0]  carry_in;
                 if (product_add) begin
-                    sum_row = total[index] ^ product[index][0] ^ product[index][1];
-                    carry_row = majority(total[index], product[index][0], product[index][1]);
-                end else begin
-                    sum_row = total[index];
-                    carry_row = '0;
+                    partial_sum = sum_row[index] ^ carry_row[index] ^ product[index][0];
+                    partial_carry = majority(sum_row[index], carry_row[index], product[index][0]);
+                    sum_row[index] <= partial_sum ^ partial_carry ^ product[index][1];
+                    carry_row[index] <= majority(partial_sum, partial_carry, product[index][1]);
+                end else if (resolve != '0) begin
+                    carry_in = carries(sum_row[index], carry_row[index], pending[index]);
+                    sum_row[index] <= sum_row[index] ^ carry_row[index] ^ carry_in[WIDTH-1:0];
+                    carry_row[index] <= '0;
+                    pending[index] <= carry_in[WIDTH+CHUNKS-2:WIDTH];
                 end
-                carry_in = carries(sum_row, carry_row, pending[index]);
-                total[index] <= sum_row ^ carry_row ^ carry_in[WIDTH-1:0];
-                pending[index] <= carry_in[WIDTH];
             end
             if (product_add && product_count) begin
                 used_count <= used_count + 12'd1;
@@ -348,17 +396,19 @@ module fit_accumulators (
 
     always_comb begin
         for (int index = 0; index < 9; index++) begin
-            sums[index] = total[index];
+            sums[index] = sum_row[index];
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            settle <= 1'b0;
+            resolve <= '0;
             fit_done <= 1'b0;
+        end else if (advance) begin
+            resolve <= {resolve[CHUNKS-2:0], product_last};
+            fit_done <= resolve[CHUNKS-1];
         end else begin
-            settle <= advance && product_last;
-            fit_done <= settle;
+            fit_done <= 1'b0;
         end
     end
 

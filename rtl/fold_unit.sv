@@ -1,12 +1,12 @@
 // Fold unit
 //
-// A pass issues one observation sample every two cycles. The first cycle of
-// each pair (a slot) reads one new 128-bit transmit word into a window of
-// three words, and at the end of the slot the T samples starting at the
-// pass's alignment are taken from the window. The 2T multipliers then filter
-// them with h in the first cycle and g in the second, so r and rho leave the
-// unit one cycle apart. Every register stands still while advance is low,
-// which only happens between slots.
+// A pass issues one observation sample every slot of two cycles. The first
+// cycle of a slot reads one new 128-bit transmit word into a window of three
+// words, and at the end of the slot the T samples at the pass's alignment are
+// taken from it. The 2T Booth multipliers filter them with h in the first
+// cycle and g in the second, and four cycles later r and rho leave one cycle
+// apart. Every register holds while advance is low, which happens only
+// between slots.
 module fold_unit #(
     parameter int TAPS = 4
 ) (
@@ -136,10 +136,10 @@ module fold_unit #(
 
     // tap alignment
     logic [31:0] taps_x [TAPS];
-    logic        tag_valid [2];
-    logic        tag_used [2];
-    logic        tag_last [2];
-    logic [10:0] tag_index [2];
+    logic        tag_valid [3];
+    logic        tag_used [3];
+    logic        tag_last [3];
+    logic [10:0] tag_index [3];
 
     always_ff @(posedge clk) begin
         if (select) begin
@@ -153,9 +153,11 @@ module fold_unit #(
         if (!rst_n) begin
             tag_valid[0] <= 1'b0;
             tag_valid[1] <= 1'b0;
+            tag_valid[2] <= 1'b0;
         end else if (second_cycle && advance) begin
             tag_valid[0] <= select;
             tag_valid[1] <= tag_valid[0];
+            tag_valid[2] <= tag_valid[1];
         end
     end
 
@@ -167,13 +169,16 @@ module fold_unit #(
             tag_used[1] <= tag_used[0];
             tag_last[1] <= tag_last[0];
             tag_index[1] <= tag_index[0];
+            tag_used[2] <= tag_used[1];
+            tag_last[2] <= tag_last[1];
+            tag_index[2] <= tag_index[1];
         end
     end
 
-    assign sample_valid = tag_valid[1];
-    assign sample_used = tag_used[1];
-    assign sample_last = tag_last[1];
-    assign sample_index = tag_index[1];
+    assign sample_valid = tag_valid[2];
+    assign sample_used = tag_used[2];
+    assign sample_last = tag_last[2];
+    assign sample_index = tag_index[2];
 
     // Booth coefficients, h in the first cycle of a slot and g in the second
     localparam int DIGITS = 6;
@@ -354,8 +359,12 @@ module fold_unit #(
 
     logic [WIDTH-12:0] filter_scaled [2];
 
-    assign filter_scaled[0] = scaled_sum(tree_sum[0][0], tree_sum[0][1]);
-    assign filter_scaled[1] = scaled_sum(tree_sum[1][0], tree_sum[1][1]);
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            filter_scaled[0] <= scaled_sum(tree_sum[0][0], tree_sum[0][1]);
+            filter_scaled[1] <= scaled_sum(tree_sum[1][0], tree_sum[1][1]);
+        end
+    end
 
     // The sum is in range when bits 30:28 all equal its sign.
     function automatic logic [17:0] saturate(input logic [19:0] scaled);

@@ -1,8 +1,4 @@
-// Observation capture buffer
-//
-// Eight 256 x 32 banks hold the 2,048 observation samples, with the bank
-// taken from sample[10:8]. As in the transmit buffer, read data is valid
-// only in the cycle after the read and is selected by one-hot bank flops.
+// Observation capture buffer, bank = sample[10:8], read data valid for one cycle
 module obs_buffer (
     input  logic        clk,
     input  logic        rst_n,

@@ -28,64 +28,83 @@ module stream_output (
     input  logic              m_axis_tready
 );
 
-    // model sample, rounded at bit 16
-    //
-    // Each product arrives as two rows modulo 2^37, with gQ*rQ negated and
-    // the rounding constant already added.
-    function automatic logic [36:0] prefix_add(input logic [36:0] a, input logic [36:0] b);
-        logic [36:0] generate_bits;
-        logic [36:0] propagate_bits;
-        generate_bits = a & b;
-        propagate_bits = a ^ b;
-        for (int span = 1; span < 37; span = span * 2) begin
-            for (int position = 36; position >= span; position--) begin
-                generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
-                propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
-            end
-        end
-        return (a ^ b) ^ {generate_bits[35:0], 1'b0};
-    endfunction
-
-    function automatic logic [36:0] model_sum(input logic [1:0][36:0] first, input logic [1:0][36:0] second);
+    // Model sample. Each product arrives as two rows modulo 2^37, with gQ*rQ
+    // negated and the rounding constant for bit 16 already added. The first
+    // stage leaves the rows above bit 16 and the carry into it, and the second
+    // adds them.
+    function automatic logic [42:0] model_rows(input logic [1:0][36:0] first, input logic [1:0][36:0] second);
         logic [36:0] sum_a;
         logic [36:0] carry_a;
         logic [36:0] sum_b;
         logic [36:0] carry_b;
+        logic [15:0] generate_bits;
+        logic [15:0] propagate_bits;
         sum_a = first[0] ^ first[1] ^ second[0];
         carry_a = ((first[0] & first[1]) | (first[0] & second[0]) | (first[1] & second[0])) << 1;
         sum_b = sum_a ^ carry_a ^ second[1];
         carry_b = ((sum_a & carry_a) | (sum_a & second[1]) | (carry_a & second[1])) << 1;
-        return prefix_add(sum_b, carry_b);
+        generate_bits = sum_b[15:0] & carry_b[15:0];
+        propagate_bits = sum_b[15:0] ^ carry_b[15:0];
+        for (int span = 1; span < 16; span = span * 2) begin
+            for (int position = 15; position >= span; position--) begin
+                generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+                propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
+            end
+        end
+        return {generate_bits[15], carry_b[36:16], sum_b[36:16]};
     endfunction
 
-    logic signed [36:0] model_sum_i;
-    logic signed [36:0] model_sum_q;
+    function automatic logic [20:0] upper_sum(input logic [42:0] rows);
+        logic [20:0] generate_bits;
+        logic [20:0] propagate_bits;
+        generate_bits = rows[20:0] & rows[41:21];
+        propagate_bits = rows[20:0] ^ rows[41:21];
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & rows[42]);
+        for (int span = 1; span < 21; span = span * 2) begin
+            for (int position = 20; position >= span; position--) begin
+                generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - span]);
+                propagate_bits[position] = propagate_bits[position] & propagate_bits[position - span];
+            end
+        end
+        return (rows[20:0] ^ rows[41:21]) ^ {generate_bits[19:0], rows[42]};
+    endfunction
 
-    assign model_sum_i = model_sum(model_products[0], model_products[3]);
-    assign model_sum_q = model_sum(model_products[2], model_products[1]);
+    logic [42:0] rows_i;
+    logic [42:0] rows_q;
+    logic [20:0] stage_i;
+    logic [20:0] stage_q;
 
-    logic               stage_valid;
-    logic               stage_used;
-    logic               stage_last;
-    logic [31:0]        stage_obs;
-    logic signed [20:0] stage_i;
-    logic signed [20:0] stage_q;
+    always_ff @(posedge clk) begin
+        if (advance && !second_cycle) begin
+            rows_i <= model_rows(model_products[0], model_products[3]);
+            rows_q <= model_rows(model_products[2], model_products[1]);
+        end
+        if (advance && second_cycle) begin
+            stage_i <= upper_sum(rows_i);
+            stage_q <= upper_sum(rows_q);
+        end
+    end
+
+    // sample tags and the observed sample, one slot per stage
+    logic [1:0]  stage_valid;
+    logic [1:0]  stage_used;
+    logic [1:0]  stage_last;
+    logic [31:0] stage_obs [2];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stage_valid <= 1'b0;
+            stage_valid <= 2'b00;
         end else if (advance && second_cycle) begin
-            stage_valid <= model_valid && output_mode;
+            stage_valid <= {stage_valid[0], model_valid && output_mode};
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance && second_cycle) begin
-            stage_i <= 21'(model_sum_i >>> 16);
-            stage_q <= 21'(model_sum_q >>> 16);
-            stage_used <= model_used;
-            stage_last <= model_last;
-            stage_obs <= model_obs;
+            stage_used <= {stage_used[0], model_used};
+            stage_last <= {stage_last[0], model_last};
+            stage_obs[0] <= model_obs;
+            stage_obs[1] <= stage_obs[0];
         end
     end
 
@@ -101,10 +120,10 @@ module stream_output (
     logic        push;
     logic [63:0] beat;
 
-    assign push = advance && !second_cycle && stage_valid;
-    assign beat[63:48] = stage_used ? saturate(stage_i) : 16'h0000;
-    assign beat[47:32] = stage_used ? saturate(stage_q) : 16'h0000;
-    assign beat[31:0] = stage_obs;
+    assign push = advance && !second_cycle && stage_valid[1];
+    assign beat[63:48] = stage_used[1] ? saturate(stage_i) : 16'h0000;
+    assign beat[47:32] = stage_used[1] ? saturate(stage_q) : 16'h0000;
+    assign beat[31:0] = stage_obs[1];
 
     // two-entry buffer
     logic        spare_valid;
@@ -139,7 +158,7 @@ module stream_output (
     always_ff @(posedge clk) begin
         if (push) begin
             spare_data <= beat;
-            spare_last <= stage_last;
+            spare_last <= stage_last[1];
         end
         if (move) begin
             m_axis_tdata <= spare_valid ? spare_data : beat;
@@ -150,7 +169,7 @@ module stream_output (
         if (!rst_n) begin
             m_axis_tlast <= 1'b0;
         end else if (move) begin
-            m_axis_tlast <= spare_valid ? spare_last : stage_last;
+            m_axis_tlast <= head_valid_next && (spare_valid ? spare_last : stage_last[1]);
         end
     end
 

@@ -208,9 +208,16 @@ module tx_ingress (
     end
   end
 
+  // Lanes by constant slices, because Yosys mis-reads the indexed part-select
+  // write (its netlist packed the wrong samples).
   always_ff @(posedge core_clk) begin
-    if (take && lane_q != 2'd3) begin
-      lanes_q[32*lane_q +: 32] <= sample_q;
+    if (take) begin
+      case (lane_q)
+        2'd0: lanes_q[31:0] <= sample_q;
+        2'd1: lanes_q[63:32] <= sample_q;
+        2'd2: lanes_q[95:64] <= sample_q;
+        default: ;
+      endcase
     end
   end
 

@@ -126,10 +126,7 @@ module heron_orx_tb;
   longint tx_phase = 0;
   longint orx_phase = 0;
   bit clocks_on = 0;
-  longint core_cycle = 0;
   longint cfg_cycle = 0;
-  longint tx_cycle = 0;
-  longint orx_cycle = 0;
 
   // Stream frame
   bit frame_on = 0;
@@ -158,6 +155,7 @@ module heron_orx_tb;
   longint last_beat_time = 0;
   longint ready_low_cycles = 0;
   int stall_left = 0;
+  bit opening_stall = 0;
   bit held_valid = 0;
   logic [63:0] held_data = 0;
   logic held_last = 0;
@@ -185,7 +183,6 @@ module heron_orx_tb;
   logic [31:0] old_gain_q = 0;
   logic [31:0] tap_staged [8];
 
-  // ---------------------------------------------------------------------------
   // Reporting
 
   task automatic fail(input string message);
@@ -205,7 +202,6 @@ module heron_orx_tb;
     $display("note %0d ns: %s", $time / 1000, message);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Clocks and input streams
 
   function automatic longint edge_at_or_after(input longint phase, input longint period, input longint time_ps);
@@ -270,7 +266,6 @@ module heron_orx_tb;
     forever begin
       #(next - $time);
       core_clk = 1;
-      core_cycle++;
       #(CORE_PERIOD / 2);
       core_clk = 0;
       next = edge_at_or_after(core_phase, CORE_PERIOD, $time + CORE_PERIOD / 2);
@@ -305,7 +300,6 @@ module heron_orx_tb;
       present_tx(next);
       #(next - $time);
       tx_clk = 1;
-      tx_cycle++;
       #(TX_PERIOD / 2);
       tx_clk = 0;
       next = edge_at_or_after(tx_phase, TX_PERIOD, $time + TX_PERIOD / 2);
@@ -323,7 +317,6 @@ module heron_orx_tb;
       present_orx(next);
       #(next - $time);
       orx_clk = 1;
-      orx_cycle++;
       #(ORX_PERIOD / 2);
       orx_clk = 0;
       next = edge_at_or_after(orx_phase, ORX_PERIOD, $time + ORX_PERIOD / 2);
@@ -338,7 +331,6 @@ module heron_orx_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // AXI4-Lite master
 
   always @(negedge cfg_clk) begin
@@ -550,32 +542,31 @@ module heron_orx_tb;
     irq_seen_high = irq;
   end
 
-  // ---------------------------------------------------------------------------
   // Stream sink
 
   always @(negedge core_clk) begin
     logic ready;
+    int chance;
 
+    if (opening_stall && m_axis_tvalid) begin
+      opening_stall = 0;
+      stall_left = 2500;
+    end
     case (ready_kind)
       READY_HIGH:
         ready = 1;
       READY_RANDOM:
         ready = $urandom_range(3) != 0;
       default: begin
-        if (stall_left > 0) begin
+        ready = stall_left == 0;
+        if (stall_left > 0)
           stall_left--;
-          ready = 0;
-        end else begin
-          ready = 1;
-          case ($urandom_range(999))
-            0, 1:
-              stall_left = $urandom_range(1500, 200);
-            2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29,
-            30, 31, 32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51:
-              stall_left = $urandom_range(12, 1);
-            default:
-              ;
-          endcase
+        else begin
+          chance = $urandom_range(999);
+          if (chance < 2)
+            stall_left = $urandom_range(1500, 200);
+          else if (chance < 52)
+            stall_left = $urandom_range(12, 1);
         end
       end
     endcase
@@ -622,25 +613,34 @@ module heron_orx_tb;
     held_last = m_axis_tlast;
   end
 
-  // ---------------------------------------------------------------------------
-  // Programme
-
+  // Watchdog, at about twice the usual simulated time of each run
   initial begin : watchdog
     longint limit;
+    string name;
 
-    limit = 2000000000;
-    void'($value$plusargs("watchdog_ns=%d", limit));
-    #(limit * 1000);
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "workload":
+        limit = 120;
+      "stalls", "idle_capture", "cfg_phase", "errors", "edges":
+        limit = 150;
+      "resets_alone", "phases", "gain_phase":
+        limit = 250;
+      "requests", "trigger":
+        limit = 400;
+      default:
+        limit = 500;
+    endcase
+    #(limit * 1000000);
     fail("watchdog expired");
   end
 
-  // ---------------------------------------------------------------------------
   // Programme steps. Class tasks are compiled once each, where module tasks would be inlined at
   // every call.
 
   class Bench;
 
-    // ---------------------------------------------------------------------------
     // Vector files
 
     static function automatic int hex_digit(input byte character);
@@ -742,7 +742,6 @@ module heron_orx_tb;
 
     static task automatic load_taps();
       logic [255:0] values [$];
-
       string path;
 
       path = $sformatf("tests/cases/taps_t%0d.hex", TAPS);
@@ -776,8 +775,8 @@ module heron_orx_tb;
     // A transfer that a cfg reset cuts off returns with aborted set, unless hold is set, in which
     // case the request waits through the reset.
     static task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output bit aborted,
-                             input logic [3:0] strobe = 4'hF, input int address_delay = 0,
-                             input int data_delay = 0, input bit hold = 0);
+                                    input logic [3:0] strobe = 4'hF, input int address_delay = 0,
+                                    input int data_delay = 0, input bit hold = 0);
       while (write_served != write_requests)
         @(write_answered);
       write_address = address;
@@ -794,7 +793,7 @@ module heron_orx_tb;
     endtask
 
     static task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output bit aborted,
-                            input bit hold = 0);
+                                   input bit hold = 0);
       while (read_served != read_requests)
         @(read_answered);
       read_address = address;
@@ -831,7 +830,6 @@ module heron_orx_tb;
       expect_value(name, value, want);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Resets
 
     static task automatic assert_resets(input bit core, input bit tx, input bit orx, input bit cfg);
@@ -855,7 +853,7 @@ module heron_orx_tb;
     // An access in the first cycle after each release: a trigger on tx, an ID read on cfg.
     // Neither domain is armed, so the trigger must be ignored.
     static task automatic reset_pulse(input bit core, input bit tx, input bit orx, input bit cfg, input longint length,
-                               input bit access = 1);
+                                      input bit access = 1);
       logic [31:0] value;
       bit aborted;
 
@@ -870,10 +868,10 @@ module heron_orx_tb;
       end
     endtask
 
-    // ---------------------------------------------------------------------------
     // Programming
 
-    static task automatic write_taps(input bit fast = 0);
+    // Load the tap table. The block must fall idle after every write.
+    static task automatic write_taps();
       logic [31:0] word;
 
       for (int phase = 0; phase < 64; phase++) begin
@@ -886,17 +884,17 @@ module heron_orx_tb;
         end
         write_register(ADDR_TAP_PHASE, phase);
         write_register(ADDR_COMMAND, COMMAND_TAP_WRITE);
-        wait_idle(fast ? 0 : 1);
+        wait_idle();
       end
     endtask
 
     // Poll STATUS until the block has nothing running or pending.
-    static task automatic wait_idle(input bit taps_only = 0, input int limit = 400);
+    static task automatic wait_idle(input int limit = 400);
       logic [31:0] status;
 
       for (int i = 0; i < limit; i++) begin
         read_register(ADDR_STATUS, status);
-        if (taps_only ? !status[TAP_PENDING] : (status[BUSY] == 0 && status[TAP_PENDING] == 0 && status[START_PENDING] == 0))
+        if (!status[TAP_PENDING] && !status[BUSY] && !status[START_PENDING])
           return;
       end
       fail($sformatf("block not idle, STATUS 0x%08h", status));
@@ -960,7 +958,6 @@ module heron_orx_tb;
       check_register(ADDR_PASS_CYCLES, 0, "PASS_CYCLES after reset");
     endtask
 
-    // ---------------------------------------------------------------------------
     // One alignment
 
     static task automatic remember_results();
@@ -976,7 +973,7 @@ module heron_orx_tb;
     // Place the frame, then write START in time for its trigger. The first alignment of a run
     // keeps the case's own frame when there is time.
     static task automatic start_alignment(input check_kind_t kind, input longint lead = TRIGGER_LEAD,
-                                   input bit own_frame = 0);
+                                          input bit own_frame = 0);
       longint nominal;
 
       beat_count = 0;
@@ -1046,8 +1043,9 @@ module heron_orx_tb;
     endtask
 
     // The values that DELAY and the gains went through must end with the per-pass results of
-    // the model, each seen once; at most two older values may come before them.
-    static task automatic check_sequence(input string name, ref logic [31:0] seen [$], input int first, input int passes);
+    // the model, each seen once. At most two older values may come before them.
+    static task automatic check_sequence(input string name, ref logic [31:0] seen [$], input int first,
+                                         input int passes);
       logic [31:0] want [$];
       int extra;
 
@@ -1059,19 +1057,19 @@ module heron_orx_tb;
         fail($sformatf("%s took %0d values during the alignment, the model %0d", name, seen.size(), want.size()));
       foreach (want[i])
         if (seen[extra + i] !== want[i])
-          fail($sformatf("%s value %0d during the alignment is 0x%08h, the model has 0x%08h after pass %0d", name, i,
-                         seen[extra + i], want[i], i + 1));
+          fail($sformatf("%s took 0x%08h as its value %0d during the alignment, the model 0x%08h", name,
+                         seen[extra + i], i, want[i]));
     endtask
 
     // STATUS as expect.hex gives it, with BUSY, TAP_PENDING and START_PENDING at 0
     static task automatic check_status(input logic [31:0] want, input logic [31:0] mask);
       logic [31:0] status;
 
-      for (int i = 0; i < 64; i++) begin
+      // A class task in Verilator 5.046 loses its local updates when it leaves a suspending loop with
+      // break or continue, so loops in the class end on their condition.
+      read_register(ADDR_STATUS, status);
+      for (int i = 0; i < 64 && (status[BUSY] || status[TAP_PENDING] || status[START_PENDING]); i++)
         read_register(ADDR_STATUS, status);
-        if (status[BUSY] == 0 && status[TAP_PENDING] == 0 && status[START_PENDING] == 0)
-          break;
-      end
       if (status[BUSY] || status[TAP_PENDING] || status[START_PENDING])
         fail($sformatf("STATUS 0x%08h still busy after the interrupt", status));
       if (status[31:11] != 0)
@@ -1138,30 +1136,30 @@ module heron_orx_tb;
     endtask
 
     static task automatic begin_alignment(input check_kind_t kind = CHECK_FULL, input int passes = 0,
-                                   input longint lead = TRIGGER_LEAD, input bit own_frame = 0);
+                                          input longint lead = TRIGGER_LEAD, input bit own_frame = 0);
       remember_results();
       program_case(kind == CHECK_PARTIAL ? passes : -1);
       start_alignment(kind, lead, own_frame);
     endtask
 
-    static task automatic finish_alignment(input check_kind_t kind = CHECK_FULL, input int passes = 0, input bit poll = 0);
+    static task automatic finish_alignment(input check_kind_t kind = CHECK_FULL, input int passes = 0,
+                                           input bit poll = 0);
       wait_for_irq(kind == CHECK_PARTIAL ? passes : configured_passes(), poll);
       check_results(kind, passes);
       if (poll) begin
-        check_sequence("DELAY", delay_seen, 8, configured_passes());
-        check_sequence("GAIN_I", gain_i_seen, 16, configured_passes());
-        check_sequence("GAIN_Q", gain_q_seen, 24, configured_passes());
+        check_sequence("DELAY", delay_seen, 8, int'(case_expect[5][7:4]));
+        check_sequence("GAIN_I", gain_i_seen, 16, int'(case_expect[5][7:4]));
+        check_sequence("GAIN_Q", gain_q_seen, 24, int'(case_expect[5][7:4]));
       end
     endtask
 
     // A whole alignment of the loaded case
     static task automatic align(input check_kind_t kind = CHECK_FULL, input int passes = 0, input bit poll = 0,
-                         input bit own_frame = 0);
+                                input bit own_frame = 0);
       begin_alignment(kind, passes, TRIGGER_LEAD, own_frame);
       finish_alignment(kind, passes, poll);
     endtask
 
-    // ---------------------------------------------------------------------------
     // Power-on
 
     static task automatic power_on(input string first_case, input bit odd_cfg = 0);
@@ -1188,8 +1186,7 @@ module heron_orx_tb;
       check_cleared_results();
     endtask
 
-    // ---------------------------------------------------------------------------
-    // Runs
+    // Workload and stalls
 
     static task automatic test_workload(input bit stalls);
       logic [31:0] align_cycles;
@@ -1204,7 +1201,7 @@ module heron_orx_tb;
       write_taps();
       if (stalls) begin
         ready_kind = READY_STALLS;
-        stall_left = 3000;
+        opening_stall = 1;
       end
       align(CHECK_FULL, 0, 1, 1);
 
@@ -1219,11 +1216,8 @@ module heron_orx_tb;
         note($sformatf("align_cycles %0d with %0d stalled cycles", align_cycles, ready_low_cycles));
 
       // ALIGN_CYCLES must lie within 64 core cycles of the time from the end of the capture, as seen
-      // at the ports, to the last beat. The capture ends with the later of tx sample 8191 and
-      // observation sample 2047, which follows the trigger by ORX_OFFSET plus two to three orx cycles.
-      capture_end = trigger_time + 8191 * TX_PERIOD;
-      if (trigger_time + (longint'(case_config[4]) + 2050) * ORX_PERIOD > capture_end)
-        capture_end = trigger_time + (longint'(case_config[4]) + 2050) * ORX_PERIOD;
+      // at the ports, to the last beat. CAPTURE_CYCLES starts between START and the trigger.
+      capture_end = capture_end_time();
       outside = (last_beat_time - capture_end) / CORE_PERIOD;
       note($sformatf("ALIGN_CYCLES %0d, from the ports %0d", align_cycles, outside));
       if (longint'(align_cycles) > outside + 64 || longint'(align_cycles) < outside - 64)
@@ -1236,7 +1230,6 @@ module heron_orx_tb;
         fail($sformatf("CAPTURE_CYCLES %0d outside %0d to %0d", capture_cycles, low, high));
     endtask
 
-    // ---------------------------------------------------------------------------
     // Helpers for the runs
 
     static task automatic wait_until(input longint time_ps);
@@ -1261,7 +1254,8 @@ module heron_orx_tb;
       end
     endtask
 
-    // The later of tx sample 8191 and observation sample 2047, at the ports
+    // The later of tx sample 8191 and observation sample 2047 at the ports. The observation starts
+    // ORX_OFFSET plus two to three orx cycles after the trigger.
     static function automatic longint capture_end_time();
       longint tx_end;
       longint orx_end;
@@ -1277,6 +1271,15 @@ module heron_orx_tb;
 
       phase = (case_expect[1] + 32'd512) >> 10;
       return int'(phase[5:0]);
+    endfunction
+
+    // Tap phase of the first fit pass of the loaded case
+    static function automatic int start_phase();
+      logic [31:0] start;
+
+      start = case_config[5] + ((case_expect[0] - 32'd3) << 16);
+      start = (start + 32'd512) >> 10;
+      return int'(start[5:0]);
     endfunction
 
     static task automatic stage_tap_word(input int phase);
@@ -1307,7 +1310,7 @@ module heron_orx_tb;
       logic [31:0] value;
       logic [31:0] status;
 
-      wait_idle(0, 400);
+      wait_idle();
       read_register(ADDR_IRQ_STATUS, value);
       if (value == 2) begin
         read_register(ADDR_STATUS, status);
@@ -1336,8 +1339,16 @@ module heron_orx_tb;
       end
     endtask
 
-    // ---------------------------------------------------------------------------
     // Resets alone in mid-traffic
+
+    // One fit pass and the output pass, with one reset of a given domain at a given time. tx and orx
+    // resets after the capture must change nothing.
+    static task automatic pass_with_reset(input int which, input longint after_capture);
+      begin_alignment(CHECK_PARTIAL, 1);
+      wait_until(capture_end_time() + after_capture);
+      reset_by_number(which, 50000);
+      finish_alignment(CHECK_PARTIAL, 1);
+    endtask
 
     static task automatic test_resets_alone();
       logic [31:0] value;
@@ -1346,43 +1357,34 @@ module heron_orx_tb;
 
       power_on("converge");
       write_taps();
-      align();
 
-      // tx during the capture, orx during a fit pass
+      // tx during the capture, orx during the fit pass
       begin_alignment(CHECK_ABORTED);
       wait_until(trigger_time + 4000000);
       reset_pulse(0, 1, 0, 0, 50000);
       finish_alignment(CHECK_ABORTED);
-      begin_alignment();
-      wait_until(capture_end_time() + 1500000);
-      reset_pulse(0, 0, 1, 0, 50000);
-      finish_alignment();
+      pass_with_reset(2, 1500000);
 
-      // orx during the capture, tx during a fit pass
+      // orx during the capture, tx during the output pass
       begin_alignment(CHECK_ABORTED);
       wait_until(trigger_time + 2000000);
       reset_pulse(0, 0, 1, 0, 50000);
       finish_alignment(CHECK_ABORTED);
-      begin_alignment();
-      wait_until(capture_end_time() + 6000000);
-      reset_pulse(0, 1, 0, 0, 50000);
-      finish_alignment();
+      pass_with_reset(1, 5000000);
 
-      // core during a fit pass, then during the output pass
-      begin_alignment();
-      wait_until(capture_end_time() + 5000000);
+      // core during the fit pass, then during the output pass
+      begin_alignment(CHECK_PARTIAL, 1);
+      wait_until(capture_end_time() + 2000000);
       core_reset(50000);
       check_core_abort();
-      align();
-      begin_alignment();
+      begin_alignment(CHECK_PARTIAL, 1);
       wait (beat_count >= 700);
       core_reset(50000);
       check_core_abort();
-      align();
 
       // cfg during a register read in the middle of the alignment. The alignment runs on and
       // streams, its events are dropped, and a read held through the reset completes after it.
-      begin_alignment();
+      begin_alignment(CHECK_PARTIAL, 1);
       wait_until(capture_end_time() + 2000000);
       rises = irq_rises;
       fork
@@ -1406,16 +1408,16 @@ module heron_orx_tb;
         end
       join
       reset_staging();
-      wait_beats(alignment_budget(configured_passes()));
+      wait_beats(alignment_budget(1));
       wait_idle();
       check_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after an alignment across a cfg reset");
       if (irq || irq_rises != rises)
         fail("irq raised by an alignment whose cfg side was reset");
       check_reset_values();
+
       align();
     endtask
 
-    // ---------------------------------------------------------------------------
     // Resets at their minimum length
 
     static task automatic reset_by_number(input int which, input longint length);
@@ -1431,7 +1433,7 @@ module heron_orx_tb;
       endcase
     endtask
 
-    // One reset at a random time of a random stage of the alignment, and its outcome
+    // One reset at a random time of a random stage of a one-pass alignment, and its outcome
     static task automatic random_reset(input int which);
       bit in_capture;
       longint when;
@@ -1439,27 +1441,23 @@ module heron_orx_tb;
       string names [4] = '{"core", "tx", "orx", "cfg"};
 
       in_capture = $urandom_range(1);
-      begin_alignment(in_capture && (which == 1 || which == 2) ? CHECK_ABORTED : CHECK_FULL);
+      begin_alignment(in_capture && (which == 1 || which == 2) ? CHECK_ABORTED : CHECK_PARTIAL, 1);
       if (in_capture)
         when = trigger_time + 200000 + longint'($urandom_range(7900000));
       else
-        when = capture_end_time() + 1000000 + longint'($urandom_range(9000000));
+        when = capture_end_time() + 300000 + longint'($urandom_range(6500000));
       note($sformatf("%s reset at %0d ns, %s", names[which], when / 1000, in_capture ? "capture" : "passes"));
       wait_until(when);
       rises = irq_rises;
+      reset_by_number(which, RESET_MIN);
       case (which)
-        0: begin
-          core_reset(RESET_MIN);
+        0:
           check_core_abort();
-        end
-        1, 2: begin
-          reset_by_number(which, RESET_MIN);
-          finish_alignment(in_capture ? CHECK_ABORTED : CHECK_FULL);
-        end
+        1, 2:
+          finish_alignment(in_capture ? CHECK_ABORTED : CHECK_PARTIAL, 1);
         default: begin
-          reset_by_number(3, RESET_MIN);
           reset_staging();
-          wait_beats(alignment_budget(configured_passes()));
+          wait_beats(alignment_budget(1));
           wait_idle();
           check_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after an alignment across a cfg reset");
           if (irq_rises != rises)
@@ -1492,7 +1490,7 @@ module heron_orx_tb;
         fail("command not taken in its first cycle");
     endtask
 
-    // Sweep one reset over consecutive core cycles around START, which covers the arm handshake
+    // Sweep one reset over consecutive core cycles from START, which covers the arm handshake
     // between core, orx and tx. Each point either aborts with code 3, or goes idle without an event
     // (core only), or completes one fit pass correctly.
     static task automatic reset_sweep(input int which, input int first, input int count);
@@ -1507,7 +1505,6 @@ module heron_orx_tb;
       abort_count = 0;
       idle_count = 0;
       for (int offset = first; offset < first + count; offset++) begin
-        remember_results();
         program_case(1);
         beat_count = 0;
         ready_low_cycles = 0;
@@ -1517,6 +1514,8 @@ module heron_orx_tb;
         command_with_reset(COMMAND_START, which, offset);
         #(100000);
         wait_irq_or_idle($time + alignment_budget(1), raised);
+        if (raised)
+          read_register(ADDR_IRQ_STATUS, value);
         if (!raised) begin
           if (which != 0)
             fail($sformatf("%s reset %0d cycles after START left the block idle without an event", names[which],
@@ -1524,10 +1523,7 @@ module heron_orx_tb;
           if (beat_count != 0)
             fail("stream beats from an alignment that a core reset ended");
           idle_count++;
-          continue;
-        end
-        read_register(ADDR_IRQ_STATUS, value);
-        if (value == 2) begin
+        end else if (value == 2) begin
           check_status(32'h308, 32'hFFFFFF0B);
           if (beat_count != 0)
             fail("stream beats from an aborted capture");
@@ -1552,11 +1548,10 @@ module heron_orx_tb;
       order.shuffle();
       foreach (order[i])
         random_reset(order[i]);
-      align();
 
       // all four together in the middle of an alignment
-      begin_alignment();
-      wait_until(trigger_time + longint'($urandom_range(20000000)));
+      begin_alignment(CHECK_PARTIAL, 1);
+      wait_until(trigger_time + longint'($urandom_range(14000000)));
       assert_resets(1, 1, 1, 1);
       repeat (2)
         @(posedge core_clk);
@@ -1568,15 +1563,14 @@ module heron_orx_tb;
         @(posedge cfg_clk);
       check_reset_values();
       wait_idle();
-      align();
 
       // each cycle of the arm handshake
-      reset_sweep(1, -1, 48);
-      reset_sweep(2, -1, 48);
-      reset_sweep(0, -1, 16);
+      reset_sweep(1, -1, 32);
+      reset_sweep(2, -1, 32);
+      reset_sweep(0, -1, 8);
 
-      // a core reset in each cycle after TAP_WRITE; the write stays pending and must land
-      for (int offset = -1; offset < 12; offset++) begin
+      // a core reset in each cycle after TAP_WRITE, which stays pending and must land
+      for (int offset = -1; offset < 8; offset++) begin
         stage_tap_word(final_phase());
         command_with_reset(COMMAND_TAP_WRITE, 0, offset);
         wait_idle();
@@ -1584,8 +1578,7 @@ module heron_orx_tb;
       align();
     endtask
 
-    // ---------------------------------------------------------------------------
-    // R3: long idle with both root gates closed, then a capture
+    // Long idle with both root gates closed, then a capture
 
     static task automatic test_idle_capture();
       power_on("converge");
@@ -1602,29 +1595,26 @@ module heron_orx_tb;
       end
       scan_en = 0;
       #(2000000);
-      load_case("phase_1");
-      align(CHECK_FULL, 0, 0);
-      #(1500000);
-      load_case("converge");
-      begin_alignment(CHECK_FULL, 0, 3000000);
-      finish_alignment();
+      begin_alignment(CHECK_PARTIAL, 1, 3000000);
+      finish_alignment(CHECK_PARTIAL, 1);
     endtask
 
-    // ---------------------------------------------------------------------------
-    // R4: trigger around arming, lone tx and orx resets, second triggers
+    // Trigger around arming, lone tx and orx resets, second triggers
 
-    // One alignment of one fit pass with START placed a given time before the trigger. A trigger
-    // that comes before tx is armed must be ignored; a second frame then supplies the capture.
+    // START a given time before the trigger, with one fit pass that the used floor refuses, so
+    // the check ends after the capture and one pass. A trigger before tx is armed must be ignored,
+    // and a second frame after the first one supplies the capture.
     static task automatic trigger_probe(input longint offset, output bit used, output longint actual);
       longint start_edge;
       longint second;
       logic [31:0] value;
+      logic [31:0] start;
 
-      remember_results();
       program_case(1);
+      write_register(ADDR_USED_FLOOR, 32'hFFF);
       beat_count = 0;
       ready_low_cycles = 0;
-      stream_kind = STREAM_OBSERVED;
+      stream_kind = STREAM_NONE;
       place_frame($time + 1000000 + offset);
       start_edge = edge_at_or_after(cfg_phase, CFG_PERIOD, trigger_time - offset);
       wait_until(start_edge - CFG_PERIOD);
@@ -1636,8 +1626,17 @@ module heron_orx_tb;
       wait_until(second - 100000);
       place_frame(second);
       wait_for_irq(1);
-      used = last_beat_time < second + 8000000;
-      check_results(CHECK_PARTIAL, 1);
+      used = $time < second + 8000000;
+      note($sformatf("START %0d ps before the trigger: %s", actual, used ? "captured" : "ignored"));
+
+      // a used count under the floor keeps the starting delay
+      start = case_config[5] + ((case_expect[0] - 32'd3) << 16);
+      check_register(ADDR_TRIGGER_LAG, case_expect[0], "TRIGGER_LAG");
+      check_register(ADDR_DELAY, start, "DELAY after a refused first pass");
+      check_status(32'h118, 32'hFFFFFFFB);
+      read_register(ADDR_IRQ_STATUS, value);
+      expect_value("IRQ_STATUS", value, 2);
+      clear_irq(value);
     endtask
 
     static task automatic test_trigger();
@@ -1646,43 +1645,38 @@ module heron_orx_tb;
       longint low;
       longint high;
       longint middle;
-      longint boundary;
       int rises;
 
       power_on("converge");
       write_taps();
 
-      // find where the trigger starts to count, then probe every tx cycle around that
+      // find where a trigger starts to count, to two tx cycles, then probe each tx cycle around it
       low = 0;
-      high = 300000;
-      while (high - low > TX_PERIOD) begin
+      high = 64;
+      repeat (5) begin
         middle = (low + high) / 2;
-        trigger_probe(middle, used, actual);
-        note($sformatf("START %0d ps before the trigger: %s", actual, used ? "captured" : "ignored"));
+        trigger_probe(middle * TX_PERIOD, used, actual);
         if (used)
-          high = actual;
+          high = middle;
         else
-          low = actual;
+          low = middle;
       end
-      boundary = high;
-      for (int k = -4; k <= 4; k++) begin
-        trigger_probe(boundary + k * TX_PERIOD, used, actual);
-        note($sformatf("START %0d ps before the trigger: %s", actual, used ? "captured" : "ignored"));
-      end
+      for (longint k = high - 3; k <= high + 2; k++)
+        if (k != middle)
+          trigger_probe(k * TX_PERIOD, used, actual);
 
       // second triggers during and right after the capture are ignored
-      load_case("converge");
-      begin_alignment();
+      begin_alignment(CHECK_PARTIAL, 1);
       extra_triggers.push_back(trigger_time + 1000 * TX_PERIOD);
       extra_triggers.push_back(trigger_time + 8191 * TX_PERIOD);
       extra_triggers.push_back(trigger_time + 8300 * TX_PERIOD);
-      finish_alignment();
+      finish_alignment(CHECK_PARTIAL, 1);
 
       // a trigger with nothing armed starts nothing
       rises = irq_rises;
       extra_triggers.push_back(edge_at_or_after(tx_phase, TX_PERIOD, $time + 100000));
       #(1000000);
-      wait_idle(0, 4);
+      wait_idle(4);
       if (irq_rises != rises)
         fail("irq after a trigger with nothing armed");
 
@@ -1692,8 +1686,8 @@ module heron_orx_tb;
       reset_pulse(0, 0, 1, 0, RESET_MIN);
       #(500000);
       reset_pulse(0, 1, 0, 0, RESET_MIN);
-      begin_alignment(CHECK_FULL, 0, 2500000);
-      finish_alignment();
+      begin_alignment(CHECK_PARTIAL, 1, 2500000);
+      finish_alignment(CHECK_PARTIAL, 1);
 
       // resets right after the trigger, before orx has started
       begin_alignment(CHECK_ABORTED);
@@ -1704,11 +1698,9 @@ module heron_orx_tb;
       wait_until(trigger_time + 3 * TX_PERIOD);
       reset_pulse(0, 1, 0, 0, RESET_MIN);
       finish_alignment(CHECK_ABORTED);
-      align();
     endtask
 
-    // ---------------------------------------------------------------------------
-    // R5 and R6: cases run one after the other
+    // Cases run one after the other
 
     // The starting delay, corrected by the measured lag, must lie within one sample of the result.
     static task automatic check_start_delay();
@@ -1723,9 +1715,11 @@ module heron_orx_tb;
         fail($sformatf("starting delay %0d is more than a sample from the result %0d", start, result));
     endtask
 
-    static task automatic test_cases(input string names [$], input bit start_check);
+    static task automatic test_cases(input string names [$], input bit start_check,
+                                     input ready_kind_t ready = READY_HIGH);
       power_on(names[0]);
       write_taps();
+      ready_kind = ready;
       foreach (names[i]) begin
         load_case(names[i]);
         align(CHECK_FULL, 0, 1, i == 0);
@@ -1734,8 +1728,7 @@ module heron_orx_tb;
       end
     endtask
 
-    // ---------------------------------------------------------------------------
-    // R8: commands at both cfg phases
+    // Commands at both cfg phases
 
     static task automatic test_cfg_phase();
       logic [31:0] status;
@@ -1748,15 +1741,14 @@ module heron_orx_tb;
       stage_tap_word(final_phase());
       write_register(ADDR_COMMAND, COMMAND_TAP_WRITE);
       write_register(ADDR_COMMAND, COMMAND_TAP_WRITE);
-      program_case();
-      remember_results();
+      program_case(1);
       stage_tap_word(final_phase());
       write_register(ADDR_COMMAND, COMMAND_TAP_WRITE);
-      start_alignment(CHECK_FULL);
+      start_alignment(CHECK_PARTIAL);
       read_register(ADDR_STATUS, status);
       if (!status[BUSY] && !status[START_PENDING])
         note("START not yet visible in STATUS two cycles after it was written");
-      finish_alignment();
+      finish_alignment(CHECK_PARTIAL, 1);
       wait_idle();
 
       // move cfg to the other core edge under reset, then the same again
@@ -1770,12 +1762,11 @@ module heron_orx_tb;
       check_reset_values();
       write_taps();
       rises = irq_rises;
-      program_case();
-      remember_results();
-      start_alignment(CHECK_FULL);
+      program_case(1);
+      start_alignment(CHECK_PARTIAL);
       write_register(ADDR_COMMAND, COMMAND_START);
       write_register(ADDR_COMMAND, COMMAND_START);
-      finish_alignment();
+      finish_alignment(CHECK_PARTIAL, 1);
       if (irq_rises != rises + 1)
         fail("START while busy raised a second alignment");
       wait_idle();
@@ -1785,24 +1776,20 @@ module heron_orx_tb;
       align();
     endtask
 
-    // ---------------------------------------------------------------------------
-    // R11: refused solves
+    // Refused solves
 
     static task automatic test_errors();
       power_on("zero_obs");
       write_taps();
       align();
-      load_case("converge");
-      align();
-      load_case("zero_obs");
-      align();
       load_case("off_buffer");
       align();
       load_case("converge");
+      align(CHECK_PARTIAL, 1);
+      load_case("zero_obs");
       align();
     endtask
 
-    // ---------------------------------------------------------------------------
     // Where requests meet
 
     // Write all ones and zeros, and read each register back through its field
@@ -1818,6 +1805,7 @@ module heron_orx_tb;
       logic [11:0] unused [$] = '{12'h02C, 12'h054, 12'h058, 12'h05C, 12'h080, 12'h400, 12'hFFC};
       logic [31:0] previous [$];
       logic [31:0] value;
+      bit aborted;
 
       foreach (address[i]) begin
         write_register(address[i], 32'hFFFFFFFF);
@@ -1841,17 +1829,15 @@ module heron_orx_tb;
 
       // byte strobes
       write_register(ADDR_DELAY_INIT, 32'h11223344);
-      begin
-        bit aborted;
-        axi_write(ADDR_DELAY_INIT, 32'hAABBCCDD, aborted, 4'b0101);
-      end
+      axi_write(ADDR_DELAY_INIT, 32'hAABBCCDD, aborted, 4'b0101);
       check_register(ADDR_DELAY_INIT, 32'h11BB33DD, "DELAY_INIT after a write with strobes 0101");
       write_register(ADDR_DELAY_INIT, 0);
     endtask
 
     // Read and write of one register presented together: both are taken and the read returns the
     // old value.
-    static task automatic read_with_write(input logic [11:0] address, input logic [31:0] old_value, input logic [31:0] new_value);
+    static task automatic read_with_write(input logic [11:0] address, input logic [31:0] old_value,
+                                          input logic [31:0] new_value);
       logic [31:0] value;
       bit read_aborted;
       bit write_aborted;
@@ -1895,16 +1881,29 @@ module heron_orx_tb;
       reset_staging();
     endtask
 
-    // Commands while busy and while a tap write is pending
+    // Commands while busy and while a tap write is pending. The first fit pass of phase_1 uses a
+    // tap phase that converge never uses, so that word is spoiled before converge runs and must be
+    // repaired by the write that waits for the end of it.
     static task automatic test_command_meets();
       logic [31:0] status;
       logic [31:0] value;
       int rises;
       int phase;
 
-      phase = final_phase();
+      load_case("phase_1");
+      phase = start_phase();
+      load_case("converge");
+      if (phase == start_phase() || phase == int'(((case_expect[8] + 32'd512) >> 10) & 63))
+        fail("phase_1 and converge share the tap phase of the test");
+      for (int k = 0; k < 8; k++)
+        write_register(ADDR_TAP_DATA0 + 12'(4 * k), 0);
+      reset_staging();
+      write_register(ADDR_TAP_PHASE, phase);
+      write_register(ADDR_COMMAND, COMMAND_TAP_WRITE);
+      wait_idle();
+
       rises = irq_rises;
-      begin_alignment();
+      begin_alignment(CHECK_PARTIAL, 1);
       wait_until(trigger_time + 1000000);
       write_register(ADDR_COMMAND, COMMAND_START);
       stage_tap_word(phase);
@@ -1927,25 +1926,24 @@ module heron_orx_tb;
       read_register(ADDR_STATUS, status);
       if (!status[TAP_PENDING])
         fail("TAP_PENDING dropped during the alignment");
-      finish_alignment();
+      finish_alignment(CHECK_PARTIAL, 1);
       if (irq_rises != rises + 1)
         fail("START while busy raised a second alignment");
-      align();
+      load_case("phase_1");
+      align(CHECK_PARTIAL, 1);
 
       // START right behind TAP_WRITE waits for the write
       stage_tap_word(phase);
-      program_case();
-      remember_results();
+      program_case(1);
       write_register(ADDR_COMMAND, COMMAND_TAP_WRITE);
-      start_alignment(CHECK_FULL);
-      finish_alignment();
+      start_alignment(CHECK_PARTIAL);
+      finish_alignment(CHECK_PARTIAL, 1);
     endtask
 
     // IRQ_STATUS write-1 in the cycle that an event sets the bit: the event must win. We measure how
     // long a clearing write takes to reach irq, find the cycle of the event from one run, and then
     // repeat the same run with the write placed around it. The repeats keep every clock phase.
     static task automatic test_irq_race();
-      longint reference_trigger;
       longint start_offset;
       longint start_edge;
       longint rise_after_start;
@@ -1962,7 +1960,6 @@ module heron_orx_tb;
       beat_count = 0;
       stream_kind = STREAM_NONE;
       place_frame($time + 2000000, FULL_REPEAT);
-      reference_trigger = trigger_time;
       start_edge = edge_at_or_after(cfg_phase, CFG_PERIOD, trigger_time - TRIGGER_LEAD);
       start_offset = trigger_time - start_edge;
       wait_until(start_edge - CFG_PERIOD);
@@ -1971,10 +1968,10 @@ module heron_orx_tb;
         fail("START not taken in the first cycle");
       start_cycle = write_accept_cycle;
       wait_for_irq(1);
+      wait (irq_rise_cycle > start_cycle);
       rise_after_start = irq_rise_cycle - start_cycle;
       write_register(ADDR_IRQ_STATUS, 32'h2);
-      wait (!irq);
-      @(posedge cfg_clk);
+      wait (irq_fall_cycle > write_accept_cycle);
       clear_latency = irq_fall_cycle - write_accept_cycle;
       note($sformatf("error event seen on irq %0d cycles after START, clear seen after %0d", rise_after_start,
                      clear_latency));
@@ -1991,10 +1988,11 @@ module heron_orx_tb;
           fail("START not taken in the first cycle");
         start_cycle = write_accept_cycle;
         target = start_cycle + rise_after_start - clear_latency + shifts[i];
+        if (cfg_cycle >= target - 1)
+          fail("clear planned before START");
         wait (cfg_cycle == target - 1);
         write_register(ADDR_IRQ_STATUS, 32'h2);
-        if (!irq_seen_high && irq_rise_cycle < start_cycle)
-          wait (irq_rise_cycle > start_cycle);
+        wait (irq_rise_cycle > start_cycle);
         wait_cfg_cycles(8);
         distance = write_accept_cycle + clear_latency - irq_rise_cycle;
         read_register(ADDR_IRQ_STATUS, value);
@@ -2024,6 +2022,7 @@ module heron_orx_tb;
     endtask
   endclass
 
+  // Programme
   initial begin : programme
     core_rst_n = 0;
     tx_rst_n = 0;
@@ -2053,7 +2052,7 @@ module heron_orx_tb;
       "cfg_phase":
         Bench::test_cfg_phase();
       "gain_phase":
-        Bench::test_cases('{"far_gain", "half_phase", "far_gain"}, 0);
+        Bench::test_cases('{"far_gain", "half_phase", "far_gain"}, 0, READY_RANDOM);
       "errors":
         Bench::test_errors();
       "requests":

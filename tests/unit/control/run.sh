@@ -56,12 +56,14 @@ done
 "${verilate[@]}" --Mdir "$build/smoke" --top-module alignment_smoke_tb \
   tests/unit/control/alignment_smoke_tb.sv rtl/*.sv sim/fakeram7_64x256.sv $cells/*.sv \
   "$kit/fakeram_256x128.v" "$kit/fakeram7_256x32.v" > "$build/smoke.build.log" 2>&1
-cases=$(find tests/cases -mindepth 2 -maxdepth 2 -name config.hex -printf '%h\n' | xargs -n 1 basename | sort)
-if [[ -z $cases ]]; then
+shopt -s nullglob
+configs=(tests/cases/*/config.hex)
+if ((${#configs[@]} == 0)); then
   echo "FAIL no case folders in tests/cases"
   failures=$((failures + 1))
 fi
-for name in $cases; do
+for config in "${configs[@]}"; do
+  name=$(basename "$(dirname "$config")")
   check "smoke_$name" "$build/smoke/Valignment_smoke_tb" "+case=$name"
 done
 check "smoke_workload_odd_cfg" "$build/smoke/Valignment_smoke_tb" "+case=workload" "+odd_cfg"

@@ -75,8 +75,9 @@ module datapath_tb;
         .m_axis_tready   (m_axis_tready)
     );
 
-    // vector files
+    // vector files, and an optional limit on the passes of each kind
     string folder;
+    int    pass_limit = 1000;
     int    errors = 0;
 
     function automatic int open_vectors(input string name);
@@ -110,7 +111,11 @@ module datapath_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (rst_n && $isunknown({m_axis_tvalid, m_axis_tlast, pass_first_read, fit_done, output_done})) begin
+        if (rst_n && (^{m_axis_tvalid, m_axis_tlast, pass_first_read, fit_done, output_done}) === 1'bx) begin
+            if (unknown_controls < 5) begin
+                $display("ERROR cycle %0d: tvalid %b tlast %b first read %b fit done %b output done %b", cycle,
+                         m_axis_tvalid, m_axis_tlast, pass_first_read, fit_done, output_done);
+            end
             unknown_controls <= unknown_controls + 1;
         end
         if (pass_first_read) begin
@@ -289,7 +294,7 @@ module datapath_tb;
         if (passes < 1) begin
             $fatal(1, "fit.hex lists no pass");
         end
-        for (int pass = 0; pass < passes; pass++) begin
+        for (int pass = 0; pass < passes && pass < pass_limit; pass++) begin
             phase = 20'(next_value(file, "fit.hex"));
             for (int index = 0; index < 9; index++) begin
                 expected[index] = 48'(next_value(file, "fit.hex"));
@@ -358,7 +363,7 @@ module datapath_tb;
         if (passes < 1) begin
             $fatal(1, "output.hex lists no pass");
         end
-        for (int pass = 0; pass < passes; pass++) begin
+        for (int pass = 0; pass < passes && pass < pass_limit; pass++) begin
             phase = 20'(next_value(file, "output.hex"));
             out_gain_i = 18'(next_value(file, "output.hex"));
             out_gain_q = 18'(next_value(file, "output.hex"));
@@ -416,6 +421,9 @@ module datapath_tb;
     initial begin
         if (!$value$plusargs("vectors=%s", folder)) begin
             $fatal(1, "no +vectors=FOLDER");
+        end
+        if ($value$plusargs("passes=%d", pass_limit) && pass_limit < 1) begin
+            $fatal(1, "+passes must be at least 1");
         end
         clear_buffers();
         step(4);

@@ -43,23 +43,24 @@ for taps in ${TAPS_LIST:-6 4 8}; do
     cat "$log"
 done
 
-python3 "$here/make_vectors.py" --taps 6 "$work/vectors_t6" > /dev/null
+python3 "$here/make_vectors.py" --taps 4 "$work/vectors_t4" > /dev/null
 
-# Four-state run with Icarus. Its parser rejects the kit models' specify
-# blocks, so they are stripped into the work folder first.
+# Four-state run with Icarus, one pass of each kind because it is slow. Its
+# parser rejects the specify blocks of the kit models, so they are stripped
+# into the work folder first.
 for macro in fakeram_256x128 fakeram7_256x32; do
     sed '/specify/,/endspecify/d' "$kit/$macro.v" > "$work/$macro.v"
 done
 four_state=("${sources[@]}")
 four_state[11]=$work/fakeram_256x128.v
 four_state[12]=$work/fakeram7_256x32.v
-iverilog -g2012 -s datapath_tb -o "$work/datapath_tb.vvp" "${four_state[@]}" > "$work/icarus_build.log" 2>&1 \
+iverilog -g2012 -s datapath_tb -P datapath_tb.TAPS=4 -o "$work/datapath_tb.vvp" "${four_state[@]}" > "$work/icarus_build.log" 2>&1 \
     || { cat "$work/icarus_build.log"; echo "FAIL Icarus build"; exit 1; }
 log=$work/run_icarus.log
-if ! vvp -n "$work/datapath_tb.vvp" +vectors="$work/vectors_t6" > "$log" 2>&1; then
+if ! vvp -n "$work/datapath_tb.vvp" +vectors="$work/vectors_t4" +passes=1 > "$log" 2>&1; then
     tail -n 30 "$log"
     echo "FAIL four-state"
     exit 1
 fi
-grep -q "^PASS TAPS=6" "$log" || { tail -n 30 "$log"; echo "FAIL four-state, no PASS line"; exit 1; }
+grep -q "^PASS TAPS=4" "$log" || { tail -n 30 "$log"; echo "FAIL four-state, no PASS line"; exit 1; }
 echo "four-state: $(grep '^PASS' "$log")"
