@@ -69,21 +69,24 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan place cts_trial reports check check_damaged ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial reports check check_damaged ci clean FORCE
 FORCE:
 
-all: reports cts_trial
+all: grid reports cts_trial
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
+grid: $(BUILD)/reports/grid.txt
 place: $(BUILD)/3_place.odb
 cts_trial: $(BUILD)/reports/cts_trial.txt
 reports: $(BUILD)/reports/timing.txt
 
-# Synthesis
+# Synthesis, which depends only on its own part of the settings
+SYNTH_SETTINGS = $(shell sed -n '/^\# Synthesis/,/^\# Floorplan/p' flow/settings.tcl)
+
 $(BUILD)/stamps/synth: FORCE
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/settings.tcl $(SS_LIBS) $(MACRO_LIBS),$(DESIGN))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(SS_LIBS) $(MACRO_LIBS),$(DESIGN) $(SYNTH_SETTINGS))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	$(call run,1_synth,RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS)" $(YOSYS) -c flow/synth.tcl)
@@ -95,6 +98,13 @@ $(BUILD)/stamps/floorplan: FORCE
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan
 	$(call run,2_floorplan,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
+
+# Power grid check of the floorplan, beside placement
+$(BUILD)/stamps/grid: FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/grid.tcl $(FLOW_LIB),)
+
+$(BUILD)/reports/grid.txt: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/grid
+	$(call run,2_grid,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/grid.tcl)
 
 # Placement and scan stitching
 $(BUILD)/stamps/place: FORCE
@@ -140,11 +150,17 @@ check_damaged: $(BUILD)/3_place.odb
 	@grep -E "^FAIL" $(BUILD)/logs/check_damaged.log
 	@echo "check_floorplan rejected the damaged database"
 
+# The bench runs beside the flow, and its log is shown at the end.
 ci:
-	$(SIGNOFF) run $(SIGNOFF_TOML) --only lock,design,bench
-	$(MAKE) place
-	$(SIGNOFF) run $(SIGNOFF_TOML) --early $(BUILD)/3_place.odb
-	$(MAKE) check
+	@mkdir -p $(BUILD)/logs
+	@$(SIGNOFF) run $(SIGNOFF_TOML) --only lock,design,bench,mutants -j 8 > $(BUILD)/logs/signoff_bench.log 2>&1 & bench=$$!; \
+	  status=0; \
+	  { $(MAKE) --no-print-directory -j2 place grid && \
+	    $(SIGNOFF) run $(SIGNOFF_TOML) --early $(BUILD)/3_place.odb && \
+	    $(MAKE) --no-print-directory check; } || status=1; \
+	  wait $$bench || status=1; \
+	  cat $(BUILD)/logs/signoff_bench.log; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -22,20 +22,51 @@ foreach macro [flow_macros] {
     $iterm disconnect
 }
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
+# Own trunks: one strong buffer at the clock pin drives the wire to the root
+# cells. Left to the tree builder, the core trunk took 130 ps, with the long
+# wire on the port's own driver.
+proc build_trunk {port} {
+    global block trunk_buffer
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set trunk [odb::dbNet_create $block "${port}_trunk"]
+    $trunk setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $trunk
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] "${port}_trunk_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $trunk
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+build_trunk core_clk
+build_trunk tx_clk
+
+# Trees start at the root gates, and at the test muxes where there is no
+# gate, so the trunks stay as built.
+set roots {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+        lappend roots [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {[string match AO22* $cell] && [regexp {^u_(orx|cfg)_root\.} [$inst getName]]} {
+        lappend roots [[[$inst findITerm Y] getNet] getName]
+    }
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -clk_nets $roots
 
 # A leaf buffer drives flop clock pins, and its clock comes through a root gate.
 proc behind_gate {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
             return 0
         }
+        set driver [$output getInst]
         switch -glob [[$driver getMaster] getName] {
             ICG* {return 1}
             BUF* - CKINV* - INV* {set net [[$driver findITerm A] getNet]}
@@ -69,6 +100,10 @@ if {[llength $leaves] == 0} {
     flow_fail "no leaf buffer of the core tree found"
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# above the nearest leaf buffer. Its 25 fF pin on a leaf net made it arrive
+# about 100 ps after the flops.
+set index 0
 foreach macro $macro_clocks {
     set pin [[$macro findITerm clk] getBBox]
     set best ""
@@ -81,7 +116,15 @@ foreach macro $macro_clocks {
             set best_distance $distance
         }
     }
-    [$macro findITerm clk] connect [[$best findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clkbuf_$index"]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block "sram_clknet_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$macro findITerm clk] connect $net
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    incr index
 }
 
 detailed_placement

@@ -8,6 +8,10 @@ flow_read_libraries
 read_verilog $build_dir/1_synth.v
 link_design $::env(TOP)
 
+# ABC buffers high fanout with chains of BUFx2 (15 in a row on one select
+# line, 1.4 ns), so they go and placement repair builds proper trees.
+remove_buffers
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.054 * $dbu)}]
@@ -189,6 +193,6 @@ scan_swap
 
 global_connect
 flow_check_macros
-flow_check_supply 0
+flow_check_supply
 
 write_db $build_dir/2_floorplan.odb

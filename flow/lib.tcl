@@ -136,9 +136,7 @@ proc flow_check_macros {} {
     }
 }
 
-# check_power_grid takes about half a minute a net at full size, so the
-# floorplan checks only the pins and the placed database also the grid.
-proc flow_check_supply {{grid 1}} {
+proc flow_check_supply {} {
     set errors 0
     set supply_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -164,11 +162,6 @@ proc flow_check_supply {{grid 1}} {
     if {$errors > 0} {
         flow_fail "$errors unconnected supply pins"
     }
-    foreach net [expr {$grid ? {VDD VSS} : {}}] {
-        if {[catch {check_power_grid -net $net} message]} {
-            flow_fail "power grid of $net: $message"
-        }
-    }
 }
 
 # The domain of a flop is the functional clock port that its clock pin
@@ -187,13 +180,8 @@ proc flow_net_domain {net} {
             }
             return ""
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
             return ""
         }
         set cell [[$driver getInst] getMaster]
@@ -213,15 +201,11 @@ proc flow_net_domain {net} {
 proc flow_behind_test_mux {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
             return 0
         }
+        set driver [$output getInst]
         switch -glob [[$driver getMaster] getName] {
             AO22* {return 1}
             ICG* {set pin CLK}
@@ -253,14 +237,24 @@ proc flow_dont_use {} {
     set_dont_use [get_lib_cells -quiet $place_dont_use]
 }
 
+# core_clk leaves the south edge at its middle, under the core root at the
+# die centre, so the trunk runs straight north.
 proc flow_pin_constraints {} {
-    global pin_sides tx_gap orx_pin_span
+    global pin_sides tx_gap orx_pin_span trunk_pin_span
+    set die [[ord::get_db_block] getDieArea]
+    set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set_io_pin_constraint -pin_names [get_ports core_clk] \
+        -region "bottom:[expr {$centre - $trunk_pin_span / 2}]-[expr {$centre + $trunk_pin_span / 2}]"
     foreach {side patterns} $pin_sides {
         switch $side {
             top {set region "top:[lindex $tx_gap 0]-[lindex $tx_gap 1]"}
             left {set region "left:[lindex $orx_pin_span 0]-[lindex $orx_pin_span 1]"}
             default {set region "$side:*"}
         }
-        set_io_pin_constraint -pin_names [get_ports $patterns] -region $region
+        set ports [get_ports $patterns]
+        if {$side eq "bottom"} {
+            set ports [lsearch -all -inline -not -exact $ports [get_ports core_clk]]
+        }
+        set_io_pin_constraint -pin_names $ports -region $region
     }
 }

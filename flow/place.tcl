@@ -4,22 +4,51 @@ source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/scan.tcl
 
 flow_read_db $build_dir/2_floorplan.odb
-flow_read_sdc $::env(SDC_FUNC)
 flow_set_layers
 flow_dont_use
 
-# Pins follow a first placement without them
-global_placement -skip_io -density $place_density
+# Pins follow a quick first placement of the cells without them
+global_placement -skip_io -skip_nesterov_place -density $place_density
 flow_pin_constraints
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-if {$place_routability} {
-    global_placement -timing_driven -routability_driven -density $place_density
-} else {
+# Timing-driven placement took about 17 minutes against 1.5 plain at full
+# size, so it stays a setting for runs outside CI.
+if {$place_timing_driven} {
+    flow_read_sdc $::env(SDC_FUNC)
     global_placement -timing_driven -density $place_density
+} else {
+    global_placement -density $place_density
 }
 
+# The clock roots go to their planned spots, core at the die centre and tx
+# in the north gap under its pins. The legalizer later takes each cell to the
+# nearest free site.
+proc move_cells {patterns x y} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[match_any [plain_name $inst] $patterns]} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    if {$moved == 0} {
+        flow_fail "no cells match $patterns"
+    }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+move_cells $core_root_cells [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+move_cells $tx_root_cells [expr {round(([lindex $tx_gap 0] + [lindex $tx_gap 1]) / 2 * $dbu)}] [expr {[$core yMax] - round(42 * $dbu)}]
+
+# Stitching goes ahead of the constraints where it can, because every new
+# connection updates the timer once they are read.
 scan_stitch
+if {!$place_timing_driven} {
+    flow_read_sdc $::env(SDC_FUNC)
+}
 
 estimate_parasitics -placement
 buffer_ports

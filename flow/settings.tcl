@@ -2,7 +2,6 @@
 
 # Synthesis
 set core_period_ps 888.889
-set synth_vt {LVT RVT SLVT}
 set flop_vt_tag L
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* TIE* FILLER* DECAP* TAPCELL*}
 set flop_dont_use {DFFHQx4* DFFL* SDF* ICG* DHL* DLL*}
@@ -16,10 +15,12 @@ set aspect_ratio 1.5
 set utilization_tolerance 0.01
 set core_margin {1.08 1.08}
 set macro_halo 2.0
+set tap_distance 25
 set tx_pair_channel 12.0
 set tx_gap {92.0 108.0}
-set obs_pair_channel 6.0
+set obs_pair_channel 6.8
 set orx_pin_span {44.0 90.0}
+set trunk_pin_span 8.0
 
 set pin_sides {
     top    {tx_clk tx_rst_n tx_data* tx_trigger}
@@ -49,14 +50,17 @@ set scan_exclude {*_root.se_meta* *_root.se_sync* *_root.occ_count* *_root.u_res
 set scan_sync_first [list {*stage_q\[0\]*} {*se_meta*}]
 
 # Placement
+set core_root_cells {u_core_root.*}
+set tx_root_cells {u_tx_root.*}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG* DHL* DLL* FILLER* DECAP* TAPCELL*}
 set place_density 0.62
-set place_routability 0
-set tap_distance 25
+set place_timing_driven 0
 
 # Trial clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_wire_layer M5
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set insertion_target_ps 350
 set skew_target_ps 80

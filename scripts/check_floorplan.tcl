@@ -328,13 +328,8 @@ proc clock_domain {inst} {
             set port [plain $bterm]
             return [expr {[dict exists $domains $port] ? [dict get $domains $port] : ""}]
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
             return ""
         }
         set inst [$driver getInst]
@@ -352,15 +347,11 @@ proc clock_domain {inst} {
 proc behind_test_mux {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
             return 0
         }
+        set driver [$output getInst]
         switch -glob [[$driver getMaster] getName] {
             AO22* {return 1}
             ICG* {set pin CLK}
