@@ -93,28 +93,28 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@grep -E "Number of cells|Chip area" $(BUILD)/reports/synth_stat.txt | tail -2
 
 # Floorplan, power grid and scan swap
-$(BUILD)/stamps/floorplan: FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_LIB),)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan
 	$(call run,2_floorplan,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
 
 # Power grid check of the floorplan, beside placement
-$(BUILD)/stamps/grid: FORCE
+$(BUILD)/stamps/grid: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb flow/grid.tcl $(FLOW_LIB),)
 
 $(BUILD)/reports/grid.txt: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/grid
 	$(call run,2_grid,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/grid.tcl)
 
 # Placement and scan stitching
-$(BUILD)/stamps/place: FORCE
+$(BUILD)/stamps/place: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_LIB) $(SDC_ALL),)
 
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/place
 	$(call run,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
 
 # Trial clock tree on a copy of the placed design
-$(BUILD)/stamps/cts_trial: FORCE
+$(BUILD)/stamps/cts_trial: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb flow/cts_trial.tcl $(FLOW_LIB) $(SDC_ALL),)
 
 $(BUILD)/reports/cts_trial.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/cts_trial
@@ -124,7 +124,7 @@ $(BUILD)/reports/cts_trial.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/cts_trial
 # Reports after placement, one session a mode
 MODES := func shift capture
 
-$(BUILD)/stamps/reports: FORCE
+$(BUILD)/stamps/reports: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb flow/report.tcl $(FLOW_LIB) $(SDC_ALL),)
 
 $(BUILD)/reports/timing_%.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/reports
