@@ -69,7 +69,7 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan grid place cts_trial reports check check_damaged ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial reports picture check check_damaged ci clean FORCE
 FORCE:
 
 all: grid reports cts_trial
@@ -133,6 +133,12 @@ $(BUILD)/reports/timing_%.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/reports
 $(BUILD)/reports/timing.txt: $(foreach mode,$(MODES),$(BUILD)/reports/timing_$(mode).txt)
 	cat $^ $(BUILD)/reports/design.txt > $@
 	@cat $@
+
+# Layout picture of the placed design, for the README
+picture: $(BUILD)/3_place.odb
+	@PICTURE_DB=$(BUILD)/3_place.odb PICTURE_DUMP=$(BUILD)/reports/layout_dump.txt \
+	  $(OPENROAD) -exit -no_init scripts/layout_dump.tcl > $(BUILD)/logs/picture.log 2>&1
+	@$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/reports/layout_dump.txt $(BUILD)/reports/layout.png
 
 # Floorplan and scan check
 check: $(BUILD)/3_place.odb

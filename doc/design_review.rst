@@ -41,8 +41,8 @@ requirement was eased. Bench runs are named by their plusargs
        request levels, tx from core's wake level through two flops on the
        ungated tx clock. tx is armed only after it reports its clock
        running, and the wake level falls only after the acknowledge.
-     - bench run ``test=gating`` (idle, both gates closed, then a capture);
-       OCC simulation checks for runt pulses at wake-up
+     - bench run ``test=idle_capture`` (idle, both gates closed, then a
+       capture); OCC simulation checks for runt pulses at wake-up
    * - R4
      - A trigger toggle left at 1 flipped back on ``tx_rst_n`` and started
        orx without a trigger. A trigger right after both arms reached orx
@@ -58,7 +58,7 @@ requirement was eased. Bench runs are named by their plusargs
      - medium
      - orx returns a level at its first sample and tx counts its cycles to
        it. The sequencer corrects the starting delay by the count.
-     - bench run ``test=phase`` (cases ``phase_0`` to ``phase_2``)
+     - bench run ``test=phases`` (cases ``phase_0`` to ``phase_2``)
    * - R6
      - An unsigned delay could not hold the loop lag. A 50 ns loop wrapped
        the delay, left every sample out and divided by zero.
@@ -79,7 +79,7 @@ requirement was eased. Bench runs are named by their plusargs
      - medium
      - cfg requests act on one core edge. Core events are held as levels
        until cfg takes them.
-     - bench run ``test=gating`` (back-to-back tap writes and starts at
+     - bench run ``test=cfg_phase`` (back-to-back tap writes and starts at
        both cfg phases, idle after every command)
    * - R9
      - Measured from the start command, capture plus passes exceeded 38,000
@@ -95,7 +95,7 @@ requirement was eased. Bench runs are named by their plusargs
        sign.
      - medium
      - Each solve first sets the gain to the pass's least-squares estimate.
-     - bench run ``test=solve`` (case ``far_gain``), model self-check
+     - bench run ``test=gain_phase`` (case ``far_gain``), model self-check
    * - R11
      - A silent observation divided by zero and streamed garbage with no
        error.
@@ -110,13 +110,14 @@ requirement was eased. Bench runs are named by their plusargs
      - medium
      - Steps are added to the delay the pass used. Convergence is an
        unchanged phase and a small gain step.
-     - bench run ``test=solve`` (case ``half_phase``), model cases
+     - bench run ``test=gain_phase`` (case ``half_phase``), model cases
    * - R13
      - The 350 ps insertion split did not close at SS with an LVT tree.
      - high
      - 55 ps for mux and ICG, 35 ps trunk, 260 ps tree, with SLVT root
        cells and buffers on M5 and above.
-     - trial clock tree on the placed design (``make cts_trial``)
+     - trial clock tree on the placed design (``make cts_trial``); core
+       still misses (runs r03 to r05)
    * - R14
      - Reset synchronizers on the ungated clock launched 270 ps ahead of
        their loads.
@@ -124,8 +125,8 @@ requirement was eased. Bench runs are named by their plusargs
      - Reset synchronizers sit behind the root gate and force it open.
        Only the OCC counter and the ``scan_en`` and wake synchronizers run
        ungated, and drive only the gate.
-     - skew script (reports ungated root flops apart), four-state reset
-       simulation
+     - skew script (reports ungated root flops apart) and four-state reset
+       simulation, both still to be written
    * - R15
      - The core area formula left out taps and the scan swap, so the start
        was 55.5%.

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for every run that decided something. Timing is setup at SS with
+5% OCV and the uncertainty of the constraints, after global and detailed
+placement with placement parasitics, and hold at the same corner. Cells are
+standard cells without taps. Routing has not been reached yet, so overflow
+and DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - Cells
+     - Util.
+     - func WNS (ps)
+     - func TNS (ps)
+     - Hold (ps)
+     - Record
+   * - r01
+     - first full RTL, ``TAPS`` 6
+     - synthesis
+     - 70,697
+     -
+     -
+     -
+     -
+     - ``r01_tap_count.rst``
+   * - r02
+     - same day, ``TAPS`` 4
+     - synthesis
+     - 59,822
+     -
+     -
+     -
+     -
+     - ``r01_tap_count.rst``
+   * - r03
+     - commit ``9fea064``, ``TAPS`` 4
+     - placement, trial tree
+     - 74,205
+     - 54.8%
+     - -245.3
+     - -118,702
+     - +11.4
+     - ``r03_first_placement.rst``
+   * - r04
+     - datapath reworked (between ``f9e92c0`` and ``a4ce079``)
+     - placement
+     - 64,681
+     - 54.5%
+     - -1,384.0
+     - -2,073,673
+     - +13.5
+     - ``r04_datapath_rework.rst``
+   * - r05
+     - commit ``1b95620`` (CI run from a clean clone)
+     - placement, trial tree
+     - 63,783
+     - 55.6%
+     - -1,329.5
+     - -1,733,219
+     - +12.7
+     - ``r05_ci_placement.rst``
