@@ -424,14 +424,17 @@ and the reset pin bypasses the synchronizer.
      - Effect on the other domains
    * - ``core_rst_n``
      - sequencer, solver, datapath, stream output, FIFO read sides
-     - aborts a capture, flushes both sides of both FIFOs; a pending tap
-       write or start stays pending in cfg
+     - aborts a capture and an alignment with no event, flushes both sides
+       of both FIFOs; a pending tap write or start stays pending in cfg,
+       and the tap table keeps its contents
    * - ``tx_rst_n``
      - tx capture control, tx FIFO write side
-     - aborts a capture with ``ERROR`` code 3 and flushes the tx FIFO
+     - once tx is armed, aborts the capture with ``ERROR`` code 3 and
+       flushes the tx FIFO; before that, only delays the arming
    * - ``orx_rst_n``
      - orx capture control, obs FIFO write side
-     - aborts a capture with ``ERROR`` code 3 and flushes the obs FIFO
+     - once orx is armed, aborts the capture with ``ERROR`` code 3 and
+       flushes the obs FIFO
    * - ``cfg_rst_n``
      - registers, AXI4-Lite slave
      - an alignment in progress runs to its end; its events are dropped
