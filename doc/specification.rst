@@ -429,12 +429,12 @@ and the reset pin bypasses the synchronizer.
        and the tap table keeps its contents
    * - ``tx_rst_n``
      - tx capture control, tx FIFO write side
-     - once tx is armed, aborts the capture with ``ERROR`` code 3 and
-       flushes the tx FIFO; before that, only delays the arming
+     - during a capture, aborts it with ``ERROR`` code 3 and flushes the
+       tx FIFO; during the tx wake-up it only delays the arming
    * - ``orx_rst_n``
      - orx capture control, obs FIFO write side
-     - once orx is armed, aborts the capture with ``ERROR`` code 3 and
-       flushes the obs FIFO
+     - during a capture, aborts it with ``ERROR`` code 3 and flushes the
+       obs FIFO
    * - ``cfg_rst_n``
      - registers, AXI4-Lite slave
      - an alignment in progress runs to its end; its events are dropped
