@@ -15,6 +15,7 @@ The design is **not signed off**. It has been taken through placement with stitc
 | Alignment, first read of pass 1 to last beat | 38,000 cycles | 37,463 cycles | bench `test=workload`, commit `a4ce079` |
 | Longest pass | 4,200 cycles | 4,116 cycles | bench `test=workload`, commit `a4ce079` |
 | Bench runs passing | 12 of 12 | 12 of 12, 51 s | `signoff run --only bench`, commit `a4ce079` |
+| RTL lines and branches covered by the bench | 90% each | 98.3% and 96.1% | `signoff run --only coverage`, commit `94846da` |
 | Mutants caught, all modules | 26 of 30 | 23 of 30 (open) | `signoff run --only mutants`, commit `a4ce079` |
 | Mutants caught, control logic | 14 of 20 | met | same run |
 | OCC pulses, no truncated pulse | exact count | exact, 0 runts | `tests/occ/run.sh`, commit `a4ce079` |
