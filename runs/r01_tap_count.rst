@@ -4,7 +4,7 @@ r01 and r02: tap count
 The first synthesis of the full RTL (all twelve units, 17 macros, six taps)
 gave 70,697 cells and 18,700 um2 of cell and macro area. The plan expected
 about 50,000 cells, and the tap count ``TAPS`` (4 to 8) is the knob that the
-statement of work allows. Each pair of taps costs four 16 x 12 multipliers in
+specification allows. Each pair of taps costs four 16 x 12 multipliers in
 the fold unit, their adder tree and 24 tap flops.
 
 .. code-block:: text
