@@ -55,7 +55,8 @@ export SDC_FUNC SDC_SHIFT SDC_CAPTURE
 FLOW_LIB := flow/settings.tcl flow/lib.tcl
 
 # A stage reruns only when the checksum of its inputs changes. The stamp is
-# rewritten only then, so file dates alone never trigger a rerun.
+# rewritten only then, so file dates alone never trigger a rerun. Each stamp
+# waits for the stage before it, or make -j would sum an old database.
 define stamp
 @mkdir -p $(BUILD)/stamps $(BUILD)/reports $(BUILD)/logs
 @{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
@@ -96,28 +97,28 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_LIB),)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
 	$(call run,2_floorplan,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
 
 # Power grid check of the floorplan, beside placement
 $(BUILD)/stamps/grid: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb flow/grid.tcl $(FLOW_LIB),)
 
-$(BUILD)/reports/grid.txt: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/grid
+$(BUILD)/reports/grid.txt: $(BUILD)/stamps/grid
 	$(call run,2_grid,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/grid.tcl)
 
 # Placement and scan stitching
 $(BUILD)/stamps/place: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_LIB) $(SDC_ALL),)
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/place
+$(BUILD)/3_place.odb: $(BUILD)/stamps/place
 	$(call run,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
 
 # Trial clock tree on a copy of the placed design
 $(BUILD)/stamps/cts_trial: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb flow/cts_trial.tcl $(FLOW_LIB) $(SDC_ALL),)
 
-$(BUILD)/reports/cts_trial.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/cts_trial
+$(BUILD)/reports/cts_trial.txt: $(BUILD)/stamps/cts_trial
 	$(call run,4_cts_trial,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_trial.tcl)
 	@cat $@
 
@@ -127,7 +128,7 @@ MODES := func shift capture
 $(BUILD)/stamps/reports: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb flow/report.tcl $(FLOW_LIB) $(SDC_ALL),)
 
-$(BUILD)/reports/timing_%.txt: $(BUILD)/3_place.odb $(BUILD)/stamps/reports
+$(BUILD)/reports/timing_%.txt: $(BUILD)/stamps/reports
 	$(call run,5_report_$*,MODE=$* $(OPENROAD) -exit -no_init -threads 1 flow/report.tcl)
 
 $(BUILD)/reports/timing.txt: $(foreach mode,$(MODES),$(BUILD)/reports/timing_$(mode).txt)

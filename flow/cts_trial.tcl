@@ -15,10 +15,10 @@ set_wire_rc -clock -layer $cts_wire_layer
 # well ahead of the flops, so they are taken off and hung on the register
 # tree afterwards.
 set block [ord::get_db_block]
-set macro_clocks {}
+set macros {}
 foreach macro [flow_macros] {
     set iterm [$macro findITerm clk]
-    lappend macro_clocks $macro
+    lappend macros $macro
     $iterm disconnect
 }
 
@@ -104,7 +104,7 @@ if {[llength $leaves] == 0} {
 # above the nearest leaf buffer. Its 25 fF pin on a leaf net made it arrive
 # about 100 ps after the flops.
 set index 0
-foreach macro $macro_clocks {
+foreach macro $macros {
     set pin [[$macro findITerm clk] getBBox]
     set best ""
     set best_distance 0

@@ -8,10 +8,6 @@ flow_read_libraries
 read_verilog $build_dir/1_synth.v
 link_design $::env(TOP)
 
-# ABC buffers high fanout with chains of BUFx2 (15 in a row on one select
-# line, 1.4 ns), so they go and placement repair builds proper trees.
-remove_buffers
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.054 * $dbu)}]

@@ -136,6 +136,7 @@ proc flow_check_macros {} {
     }
 }
 
+# Every supply pin must sit on a supply net of its own kind
 proc flow_check_supply {} {
     set errors 0
     set supply_pins {}
@@ -215,10 +216,6 @@ proc flow_behind_test_mux {inst} {
         set net [[$driver findITerm $pin] getNet]
     }
     return 0
-}
-
-proc flow_is_flop {inst} {
-    string match {DFF*} [[$inst getMaster] getName]
 }
 
 proc flow_is_scan_flop {inst} {

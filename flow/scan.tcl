@@ -41,8 +41,12 @@ proc scan_swap {} {
     set master [[ord::get_db] findMaster $scan_cell]
     set enable [port_net scan_en]
     set count 0
+    set kept {}
     foreach inst [$block getInsts] {
         if {![scan_swappable $inst]} {
+            if {[string match DFF* [[$inst getMaster] getName]]} {
+                lappend kept "[plain_name $inst] [[$inst getMaster] getName]"
+            }
             continue
         }
         set name [$inst getName]
@@ -58,7 +62,7 @@ proc scan_swap {} {
         $scan rename $name
         incr count
     }
-    puts "scan swap: $count flops to $scan_cell"
+    flow_write_report scan_swap.txt "$count flops swapped to $scan_cell\n[llength $kept] flops left unscanned\n[join [lsort $kept] \n]"
     return $count
 }
 
@@ -69,7 +73,8 @@ proc inst_center {inst} {
 
 # Flops of one strip in a snake, in bands of about ten rows
 proc snake_order {flops} {
-    set band [expr {10 * 270}]
+    set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+    set band [expr {10 * $row_height}]
     set keyed {}
     foreach inst $flops {
         lassign [inst_center $inst] x y
