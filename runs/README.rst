@@ -64,3 +64,12 @@ and DRC counts are not available.
      - -1,733,219
      - +12.7
      - ``r05_ci_placement.rst``
+   * - r06
+     - RTL of ``a4ce079``, flow of ``39feaae``
+     - placement, trial tree
+     - 67,221
+     - 54.5%
+     - -255.9
+     - -124,048
+     - +11.2
+     - ``r06_buffers_kept.rst``

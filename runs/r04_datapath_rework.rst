@@ -15,12 +15,12 @@ full flow it came out far worse:
    u_datapath.u_accum.sum_row[4][45]/D   required 825.80   arrival 2209.78   slack -1383.98
 
 The accumulator resolve path is 2.2 ns in the flow against 0.87 ns in the
-unit's own synthesis. The two scripts differ in how the netlist reaches ABC:
-the flow flattens the whole design and runs one ABC pass for delay over it,
-which re-derives the hand-written carry-save and prefix structure as chains.
-The next run must keep those adders intact (``keep`` on their nodes, as the
-solver already does, or a separate ABC pass per unit) and compare the two
-scripts on this one path first.
+unit's own synthesis. We first read this as ABC flattening the hand-written
+carry-save and prefix adders. Run r06 showed the real cause: the floorplan
+script ran ``remove_buffers`` on the synthesized netlist, and
+``repair_design`` then rebuilt the high-fanout nets (the core reset and the
+pipeline enables, about 6,000 loads) into long chains. Keeping the synthesis
+buffers took the same netlist to -255.9 ps.
 
 A second, smaller cause is the AXI4-Lite input path. With the 890 ps budget
 taken at the port, the address decode in ``control_regs`` reaches

@@ -28,7 +28,8 @@ The worst endpoint of each clock in func:
    cfg_clk   u_regs.tap_data_q[6][9]/D             required 1688.89  arrival 1863.29   -174.40
    tx_clk    u_tx_ingress.u_fifo.store[2][28]/D    required  949.35  arrival 1050.73   -101.38
 
-The accumulator resolve path is the cause described in r04 and is unchanged.
+The accumulator resolve path misses for the reason found in r06 (the
+synthesis buffers removed ahead of placement repair).
 The cfg and tx misses start at the input ports: the AXI4-Lite address
 (890 ps budget) and ``tx_data`` (460 ps budget) pass through decode and the
 FIFO write select before their first register. Both interfaces need a port

@@ -4,11 +4,11 @@ Heron-ORX aligns the undersampled observation path of a 5G massive-MIMO transmit
 
 ![Placed layout](doc/layout_placed.png)
 
-The picture shows the placed design of commit `1b95620`: macros in orange, standard-cell density in blue (dark above 60% of a 4 um tile). The eight transmit banks sit in mirrored pairs along the north edge, the tap table in the north-east corner and the eight observation banks along the south-west edge.
+The picture shows the placed design of commit `1b95620` (run r05): macros in orange, standard-cell density in blue (dark above 60% of a 4 um tile). The eight transmit banks sit in mirrored pairs along the north edge, the tap table in the north-east corner and the eight observation banks along the south-west edge.
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement with stitched scan chains and a trial clock tree. Routing, GDS and the full `signoff run` are the next step. Setup timing after placement misses by more than a nanosecond in the correlation accumulators, where the flow's synthesis undoes the hand-written carry-save and prefix adders, and by up to 174 ps on the AXI4-Lite and transmit input paths, which need port registers ahead of their decode (see `runs/r05_ci_placement.rst`).
+The design is **not signed off**. It has been taken through placement with stitched scan chains and a trial clock tree. Routing, GDS and the full `signoff run` are the next step. Setup timing after placement misses by 255.9 ps in `func` and `capture`, in the gain update behind the used-sample floor compare, the accumulator rows behind the core reset's fan-out, the performance counters and three solver stages (see `runs/r06_buffers_kept.rst`). Run r06 is the RTL of commit `a4ce079` with the flow of commit `39feaae`.
 
 | Target | Limit | Measured | From |
 | --- | --- | --- | --- |
@@ -19,18 +19,18 @@ The design is **not signed off**. It has been taken through placement with stitc
 | Mutants caught, all modules | 26 of 30 | 23 of 30 (open) | `signoff run --only mutants`, commit `a4ce079` |
 | Mutants caught, control logic | 14 of 20 | met | same run |
 | OCC pulses, no truncated pulse | exact count | exact, 0 runts | `tests/occ/run.sh`, commit `a4ce079` |
-| Planned size | about 50,000 cells | 63,783 placed cells | run r05, commit `1b95620` |
-| Starting utilization | 54% | 53.97% | run r05, commit `1b95620` |
-| Setup, func, SS, placed | 0 ps | -1,329.5 ps (open) | run r05, commit `1b95620` |
-| Setup, capture, SS, placed | 0 ps | -1,329.5 ps (open) | run r05, commit `1b95620` |
-| Setup, shift, SS, placed | 0 ps | +201.4 ps | run r05, commit `1b95620` |
-| Hold, SS, placed | 0 ps | +12.7 ps | run r05, commit `1b95620` |
-| Core insertion delay, trial tree | 350 ps | 392.1 ps (open) | run r05, commit `1b95620` |
-| Core skew, trial tree | 80 ps | 86.8 ps (open) | run r05, commit `1b95620` |
-| tx insertion delay, trial tree | 350 ps | 333.6 ps | run r05, commit `1b95620` |
-| tx skew, trial tree | 80 ps | 70.6 ps | run r05, commit `1b95620` |
-| SLVT share | 32% of cells | 3.6% | run r05, commit `1b95620` |
-| Scan chains | 16, core within 10% | core 12 x 501 or 502, cfg 334 and 335, tx 606, orx 350 | run r05, commit `1b95620` |
+| Planned size | about 50,000 cells | 67,221 placed cells | run r06 |
+| Starting utilization | 54% | 53.95% | run r06 |
+| Setup, func, SS, placed | 0 ps | -255.9 ps (open) | run r06 |
+| Setup, capture, SS, placed | 0 ps | -255.9 ps (open) | run r06 |
+| Setup, shift, SS, placed | 0 ps | +200.1 ps | run r06 |
+| Hold, SS, placed | 0 ps | +11.2 ps | run r06 |
+| Core insertion delay, trial tree | 350 ps | 397.9 ps (open) | run r06 |
+| Core skew, trial tree | 80 ps | 88.1 ps (open) | run r06 |
+| tx insertion delay, trial tree | 350 ps | 252.3 ps | run r06 |
+| tx skew, trial tree | 80 ps | 28.9 ps | run r06 |
+| SLVT share | 32% of cells | 9.0% | run r06 |
+| Scan chains | 16, core within 10% | core 12 x 501 or 502, cfg 334 and 335, tx 606, orx 350 | run r06 |
 | Core to cfg skew, idle power ratio, static IR drop, DRC, LVS | see the specification | not yet run | |
 
 Figures that rest on the SRAM macros' typical-only Liberty (the transmit read path, every timing figure above) are estimates.
@@ -61,6 +61,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching and detailed placement, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run takes about 18 minutes on 15 cores.
+It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching and detailed placement, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run took 17 min 20 s on 15 cores (r05).
 
 Other targets: `make synth`, `floorplan`, `grid`, `place`, `cts_trial`, `reports`, `picture`, `check_damaged` (shows that the check rejects a damaged database). Unit tests: `tests/unit/*/run.sh`, `tests/occ/run.sh`, `python3 -m model.selftest`, `python3 tests/gen_cases.py --check`.
