@@ -8,10 +8,16 @@ patience = 4
 # cfg and core come from one PLL at 2:1
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# Another build or an earlier stage's database can stand in while working
+# (-D final=3_place)
+[vars]
+build = "build/heron_orx"
+final = "6_final"
+
 [files]
-synth = "build/heron_orx/1_synth.v"
-odb = "build/heron_orx/6_final.odb"
-gds = "build/heron_orx/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 # modes, the first is the main one
 [[mode]]
@@ -153,3 +159,9 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 scheme = "qualified"
 from = ["orx_arm_offset", "trigger_lag"]
 reason = "held data of a handshake, taken only after its synchronized request or acknowledge"
+
+# test-mode bench: scan shift and OCC capture windows, on the RTL only
+[[extra_bench]]
+top = "heron_orx_test_tb"
+files = ["tb/heron_orx_test_tb.sv"]
+plusargs = ["+test=occ"]

@@ -1324,6 +1324,17 @@ module heron_orx_tb;
         fail($sformatf("IRQ_STATUS 0x%08h after a core reset", value));
     endtask
 
+    // A core reset away from any solve. The registers live in cfg, so USED_COUNT keeps the count
+    // of the last solve before the reset.
+    static task automatic core_abort(input longint length);
+      logic [31:0] used;
+
+      read_register(ADDR_USED_COUNT, used);
+      core_reset(length);
+      check_core_abort();
+      check_register(ADDR_USED_COUNT, used, "USED_COUNT after a core reset");
+    endtask
+
     // Wait until the block is idle without an event, or raises irq. Returns 1 on irq.
     static task automatic wait_irq_or_idle(input longint deadline, output bit raised);
       logic [31:0] status;
@@ -1378,12 +1389,10 @@ module heron_orx_tb;
       // core during the fit pass, then during the output pass
       begin_alignment(CHECK_PARTIAL, 1);
       wait_until(capture_end_time() + 2000000);
-      core_reset(50000);
-      check_core_abort();
+      core_abort(50000);
       begin_alignment(CHECK_PARTIAL, 1);
       wait (beat_count >= 700);
-      core_reset(50000);
-      check_core_abort();
+      core_abort(50000);
 
       // cfg during a register read in the middle of the alignment. The alignment runs on and
       // streams, its events are dropped, and a read held through the reset completes after it.
@@ -1584,6 +1593,8 @@ module heron_orx_tb;
     // Long idle with both root gates closed, then a capture
 
     static task automatic test_idle_capture();
+      longint paused;
+
       power_on("converge");
       write_taps();
       #(3000000);
@@ -1596,6 +1607,84 @@ module heron_orx_tb;
       #(2000000);
       begin_alignment(CHECK_PARTIAL, 1, 3000000);
       finish_alignment(CHECK_PARTIAL, 1);
+
+      // test mode for 1.5 us in the fit pass, with two capture pulses for core
+      begin_alignment(CHECK_PARTIAL, 1);
+      wait_until(capture_end_time() + 1000000);
+      occ_window(1500000, 2, paused);
+      finish_alignment(CHECK_PARTIAL, 1);
+      check_align_cycles(paused);
+    endtask
+
+    // Test mode
+
+    // True when a clock is low at time_ps and stays low for at least margin_ps either side
+    static function automatic bit clock_quiet(input longint phase, input longint period, input longint time_ps,
+                                              input longint margin_ps);
+      longint offset;
+
+      offset = (time_ps - phase) % period;
+      if (offset < 0)
+        offset += period;
+      return offset >= period / 2 + margin_ps && offset <= period - margin_ps;
+    endfunction
+
+    // test_mode switches the cfg and orx roots between their own clock and shift_clk, so it changes
+    // only while all three are low. Then no root sees an extra rising edge.
+    static task automatic wait_test_switch();
+      longint when;
+
+      when = $time + 10;
+      while (!(clock_quiet(SHIFT_PERIOD / 2, SHIFT_PERIOD, when, 100) && clock_quiet(cfg_phase, CFG_PERIOD, when, 100)
+               && clock_quiet(orx_phase, ORX_PERIOD, when, 100)))
+        when += 10;
+      wait_until(when);
+      if (shift_clk || cfg_clk || orx_clk)
+        fail("a clock is high where the bench expects all three low");
+    endtask
+
+    // A capture window of a given length with no shift. scan_en is raised for 1.9 ns right after a
+    // falling edge of shift_clk, which loads the OCC counters without a single shift edge, so even on
+    // the scan netlist no flop takes its scan input. Core then gets exactly the programmed pulses
+    // and stands still for the rest of the window. Returns the core cycles it lost.
+    static task automatic occ_window(input longint length, input logic [1:0] pulses, output longint paused);
+      longint window_start;
+      longint shift_fall;
+
+      occ_core_pulses = 0;
+      occ_tx_pulses = 0;
+      repeat (4)
+        @(posedge core_clk);
+      wait_test_switch();
+      test_mode = 1;
+      window_start = $time;
+
+      occ_core_pulses = pulses;
+      shift_fall = edge_at_or_after(0, SHIFT_PERIOD, $time + 2000);
+      wait_until(shift_fall + 100);
+      scan_en = 1;
+      #(1900);
+      scan_en = 0;
+
+      wait_until(window_start + length);
+      wait_test_switch();
+      test_mode = 0;
+      paused = ($time - window_start) / CORE_PERIOD - longint'(pulses == 3 ? 2 : pulses);
+      note($sformatf("test mode for %0d ps with %0d core pulses", $time - window_start, pulses));
+    endtask
+
+    // ALIGN_CYCLES counts the core cycles from the first read to the last beat. Measured at the ports
+    // from the end of the capture, it must agree to within 64 cycles once the cycles that core was
+    // held in test mode are taken off.
+    static task automatic check_align_cycles(input longint paused);
+      logic [31:0] align_cycles;
+      longint outside;
+
+      read_register(ADDR_ALIGN_CYCLES, align_cycles);
+      outside = (last_beat_time - capture_end_time()) / CORE_PERIOD - paused;
+      note($sformatf("ALIGN_CYCLES %0d, from the ports %0d with %0d cycles held", align_cycles, outside, paused));
+      if (longint'(align_cycles) > outside + 64 || longint'(align_cycles) < outside - 64)
+        fail($sformatf("ALIGN_CYCLES %0d against %0d measured at the ports", align_cycles, outside));
     endtask
 
     // Trigger around arming, lone tx and orx resets, second triggers
@@ -2047,11 +2136,11 @@ module heron_orx_tb;
       "phases":
         Bench::test_cases('{"phase_0", "phase_1", "phase_2"}, 1);
       "edges":
-        Bench::test_cases('{"edge_low", "edge_high"}, 1);
+        Bench::test_cases('{"edge_low", "edge_high", "low_level"}, 1);
       "cfg_phase":
         Bench::test_cfg_phase();
       "gain_phase":
-        Bench::test_cases('{"far_gain", "half_phase", "far_gain"}, 0, READY_RANDOM);
+        Bench::test_cases('{"far_gain", "half_phase", "far_gain", "gain_clamp"}, 0, READY_RANDOM);
       "errors":
         Bench::test_errors();
       "requests":

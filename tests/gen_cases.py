@@ -45,6 +45,8 @@ class Case:
     seed: int = 1
     latency: float | None = None
     orx_offset: int = 11
+    peak: float = PEAK
+    gain_threshold: int = 64
 
 
 CASES = [
@@ -60,6 +62,8 @@ CASES = [
     Case("zero_obs", 300, 1.1, 0.0, 0j, zero_obs=True, seed=18),
     Case("off_buffer", 540, 1.6, 0.0, cmath.rect(0.7, math.radians(45)),
          delay_init_offset=-6000.0, seed=19),
+    Case("low_level", 3740, -0.09, 0.07, complex(0.6, 0.4), seed=103, peak=20),
+    Case("gain_clamp", 2890, -1.09, 0.26, complex(2.4, 1.3), seed=113, peak=9000, gain_threshold=16),
 ]
 
 
@@ -100,7 +104,7 @@ def build(case: Case, taps: list[int], folder: Path) -> dict:
     tx_lines = max(TRIGGER_INDEX + TX_SAMPLES + 64, (end_time - TX_T0_PS) // TX_PERIOD_PS + 16)
 
     raw = [signal(k) for k in range(tx_lines)]
-    signal.scale = PEAK / max(max(abs(v.real), abs(v.imag)) for v in raw)
+    signal.scale = case.peak / max(max(abs(v.real), abs(v.imag)) for v in raw)
     tx = [pack_iq(saturate(round(v.real * signal.scale), 16), saturate(round(v.imag * signal.scale), 16))
           for v in raw]
     obs = []
@@ -111,7 +115,7 @@ def build(case: Case, taps: list[int], folder: Path) -> dict:
         obs.append(pack_iq(saturate(round(value.real), 16), saturate(round(value.imag), 16)))
 
     captured = capture(tx, obs, TX_T0_PS, orx_t0, TRIGGER_INDEX, orx_offset)
-    gain_threshold, used_floor, pivot_floor = 64, 1024, 1
+    gain_threshold, used_floor, pivot_floor = case.gain_threshold, 1024, 1
     result = align(captured, taps, to_unsigned(delay_init, 32), case.config,
                    gain_threshold, used_floor, pivot_floor, TAPS)
 
