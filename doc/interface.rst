@@ -307,6 +307,10 @@ Configuration registers are copied by core at ``START``, so writes during an
 alignment apply to the next one. Results are updated at the end of each
 accepted solve and the counters at the end of the alignment.
 
+The slave registers the write address and data at the port, because the
+input budget takes half the cfg period. The register is written, and
+``s_axil_bvalid`` is raised, in the cfg cycle after both have been accepted.
+
 Where requests meet
 -------------------
 

@@ -242,8 +242,7 @@ A solve takes 18 products, 5 divisions (``Q`` of 31, 20, 20, 18 and 18) and
 five normalizations. The delay path is 7 products, three rounds of normalize
 and multiply, and one 31-bit division. For example, with a four-stage
 multiplier and a radix-4 divider that takes 18 cycles for 31 bits, the delay
-is ready about 45 cycles after ``solve_start`` and the gain about 25 cycles
-later.
+is ready 48 cycles after ``solve_start`` and the gain at cycle 75.
 
 Against a floating-point solve of the same sums with the exact ``g0``, the
 step stays within about 1 LSB and the gain within 2 LSB, over random channels
@@ -415,6 +414,13 @@ with an asynchronous reset, so every other flop resets synchronously from the
 synchronizer's output. In ``func`` the asserted output forces the root gate
 open so that the reset can clear the domain. In test mode the force is off
 and the reset pin bypasses the synchronizer.
+
+Only control state takes the reset. In core the data registers (accumulator
+rows, solver operands and outputs, results and cycle counters) have none,
+because each is loaded before it is read. This takes most core flops off
+the reset tree. The accumulator rows are cleared by a nine-step
+shift after ``pass_start``, and the values that software reads sit in cfg
+registers that do reset.
 
 .. list-table::
    :header-rows: 1

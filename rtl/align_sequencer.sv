@@ -165,11 +165,15 @@ module align_sequencer (
   logic [31:0] align_cycles_q;
   logic        align_counting_q;
   logic        align_started_q;
-  logic [31:0] pass_timer_q;
+  logic [31:0] pass_length_q;
   logic        pass_timing_q;
   logic [31:0] pass_cycles_q;
-  logic [31:0] pass_length;
   logic        pass_end;
+  logic [31:0] capture_next;
+  logic [31:0] align_next;
+  logic [31:0] pass_length_next;
+  logic [31:0] unused_longest_difference;
+  logic        not_longer;
 
   // reports
   logic report_valid_q;
@@ -179,15 +183,27 @@ module align_sequencer (
   logic raise_end;
   logic raise_update;
 
-  // Tap phase from a delay
-  function automatic logic [19:0] phase_of(input logic [31:0] delay);
-    logic [31:0] rounded;
-    rounded = delay + 32'd512;
-    return rounded[29:10];
-  endfunction
+  // Tap phase from a delay, (d + 512) >> 10 in 20 bits, taken as
+  // (d[29:9] + 1) >> 1 through prefix incrementers
+  logic [20:0] delay_rounded;
+  logic [20:0] new_rounded;
 
-  assign delay_phase = phase_of(delay_q);
-  assign new_phase = phase_of(delay_new);
+  solver_increment #(
+    .WIDTH(21)
+  ) u_delay_phase (
+    .value(delay_q[29:9]),
+    .sum(delay_rounded)
+  );
+
+  solver_increment #(
+    .WIDTH(21)
+  ) u_new_phase (
+    .value(delay_new[29:9]),
+    .sum(new_rounded)
+  );
+
+  assign delay_phase = delay_rounded[20:1];
+  assign new_phase = new_rounded[20:1];
   assign more_passes = pass_count_q < iterations_q;
 
   // Requests from cfg
@@ -227,7 +243,33 @@ module align_sequencer (
   end
 
   // Starting delay
-  assign seed_sum = 34'(signed'(delay_init_q)) + (34'(signed'({1'b0, lag_q}) - 34'sd3) <<< 16);
+  // DELAY_INIT + (lag - 3) * 65536, with the lag and the -3 joined in carry-save
+  // form ahead of a prefix adder on bits 33:16
+  localparam logic [17:0] MINUS_THREE = 18'h3fffd;
+
+  logic [17:0] seed_high;
+  logic [17:0] seed_lag;
+  logic [17:0] seed_partial;
+  logic [17:0] seed_carries;
+  logic [17:0] seed_upper;
+  logic        unused_seed_carry;
+
+  assign seed_high = {{2{delay_init_q[31]}}, delay_init_q[31:16]};
+  assign seed_lag = {2'b00, lag_q};
+  assign seed_partial = seed_high ^ seed_lag ^ MINUS_THREE;
+  assign seed_carries = {((seed_high[16:0] & seed_lag[16:0]) | (seed_high[16:0] & MINUS_THREE[16:0]) | (seed_lag[16:0] & MINUS_THREE[16:0])), 1'b0};
+
+  solver_adder #(
+    .WIDTH(18)
+  ) u_seed (
+    .a(seed_partial),
+    .b(seed_carries),
+    .carry_in(1'b0),
+    .sum(seed_upper),
+    .carry_out(unused_seed_carry)
+  );
+
+  assign seed_sum = {seed_upper, delay_init_q[15:0]};
   assign seed_clamped = (seed_q > DELAY_LIMIT) ? 32'(DELAY_LIMIT) : ((seed_q < -DELAY_LIMIT) ? 32'(-DELAY_LIMIT) : 32'(seed_q));
 
   always_ff @(posedge clk) begin
@@ -249,20 +291,13 @@ module align_sequencer (
       tx_arm_q <= 1'b0;
       pass_start_q <= 1'b0;
       pass_output_q <= 1'b0;
-      pass_phase_q <= '0;
       solve_start_q <= 1'b0;
       solve_busy_q <= 1'b0;
       fit_ready_q <= 1'b0;
       pass_count_q <= '0;
-      delay_q <= '0;
-      gain_i_q <= '0;
-      gain_q_q <= '0;
-      used_pending_q <= '0;
-      used_q <= '0;
       converged_q <= 1'b0;
       error_q <= 1'b0;
       error_code_q <= '0;
-      lag_q <= '0;
       update_pending_q <= 1'b0;
     end else begin
       pass_start_q <= 1'b0;
@@ -275,13 +310,10 @@ module align_sequencer (
       // Solve ends, under a pass or while waiting for it
       if (solve_finished) begin
         solve_busy_q <= 1'b0;
-        used_q <= used_pending_q;
         if (solve_error) begin
           error_q <= 1'b1;
           error_code_q <= error_code;
         end else begin
-          gain_i_q <= gain_new_i;
-          gain_q_q <= gain_new_q;
           converged_q <= converged;
           update_pending_q <= 1'b1;
         end
@@ -294,12 +326,9 @@ module align_sequencer (
             settle_q <= '0;
             tx_wake_q <= 1'b1;
             pass_count_q <= '0;
-            gain_i_q <= '0;
-            gain_q_q <= '0;
             converged_q <= 1'b0;
             error_q <= 1'b0;
             error_code_q <= '0;
-            lag_q <= '0;
           end
         end
 
@@ -350,7 +379,6 @@ module align_sequencer (
             state_q <= DISARM;
             orx_arm_q <= 1'b0;
             tx_arm_q <= 1'b0;
-            lag_q <= trigger_lag;
           end
         end
 
@@ -364,7 +392,6 @@ module align_sequencer (
 
         // DELAY shows the starting delay until a solve is accepted.
         SEED: begin
-          delay_q <= seed_clamped;
           update_pending_q <= 1'b1;
           state_q <= FIRST_PASS;
         end
@@ -372,7 +399,6 @@ module align_sequencer (
         FIRST_PASS: begin
           pass_start_q <= 1'b1;
           pass_output_q <= 1'b0;
-          pass_phase_q <= delay_phase;
           pass_count_q <= pass_count_q + 4'd1;
           fit_ready_q <= 1'b0;
           state_q <= FIT_PASS;
@@ -386,7 +412,6 @@ module align_sequencer (
             fit_ready_q <= 1'b0;
             solve_start_q <= 1'b1;
             solve_busy_q <= 1'b1;
-            used_pending_q <= used_count;
             state_q <= FIT_SOLVE;
           end else if (fit_done) begin
             fit_ready_q <= 1'b1;
@@ -399,11 +424,9 @@ module align_sequencer (
           if (solve_failed) begin
             state_q <= STOP;
           end else if (delay_valid) begin
-            delay_q <= delay_new;
             if (more_passes && (force_all_q || new_phase != pass_phase_q)) begin
               pass_start_q <= 1'b1;
               pass_output_q <= 1'b0;
-              pass_phase_q <= new_phase;
               pass_count_q <= pass_count_q + 4'd1;
               fit_ready_q <= 1'b0;
               state_q <= FIT_PASS;
@@ -418,7 +441,6 @@ module align_sequencer (
             state_q <= STOP;
           end else if (solve_finished) begin
             pass_start_q <= 1'b1;
-            pass_phase_q <= delay_phase;
             fit_ready_q <= 1'b0;
             if (more_passes && !(converged && !force_all_q)) begin
               pass_output_q <= 1'b0;
@@ -456,45 +478,145 @@ module align_sequencer (
     end
   end
 
+  // Results and pass settings. Each is loaded before anything reads it, so
+  // they take no reset, which keeps them off the core reset tree.
+  always_ff @(posedge clk) begin
+    if (solve_finished) begin
+      used_q <= used_pending_q;
+      if (!solve_error) begin
+        gain_i_q <= gain_new_i;
+        gain_q_q <= gain_new_q;
+      end
+    end
+
+    case (state_q)
+      IDLE: begin
+        if (take_start) begin
+          gain_i_q <= '0;
+          gain_q_q <= '0;
+          lag_q <= '0;
+        end
+      end
+      CAPTURE: begin
+        if (!aborted && tx_full && obs_full) begin
+          lag_q <= trigger_lag;
+        end
+      end
+      SEED: begin
+        delay_q <= seed_clamped;
+      end
+      FIRST_PASS: begin
+        pass_phase_q <= delay_phase;
+      end
+      FIT_PASS: begin
+        if (!solve_failed && (fit_done || fit_ready_q) && !(solve_busy_q && !solve_finished)) begin
+          used_pending_q <= used_count;
+        end
+      end
+      FIT_SOLVE: begin
+        if (!solve_failed && delay_valid) begin
+          delay_q <= delay_new;
+          if (more_passes && (force_all_q || new_phase != pass_phase_q)) begin
+            pass_phase_q <= new_phase;
+          end
+        end
+      end
+      FIT_WAIT: begin
+        if (!solve_failed && solve_finished) begin
+          pass_phase_q <= delay_phase;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // Performance counters
+  // A plain + maps to a ripple chain that misses the core period at 32 bits,
+  // so the increments and the compare use the solver's prefix units.
+  // pass_length_q runs one ahead of the cycles counted so far, which is the
+  // length of the pass if it ends in this cycle.
+  solver_increment #(
+    .WIDTH(32)
+  ) u_capture_increment (
+    .value(capture_cycles_q),
+    .sum(capture_next)
+  );
+
+  solver_increment #(
+    .WIDTH(32)
+  ) u_align_increment (
+    .value(align_cycles_q),
+    .sum(align_next)
+  );
+
+  solver_increment #(
+    .WIDTH(32)
+  ) u_pass_increment (
+    .value(pass_length_q),
+    .sum(pass_length_next)
+  );
+
+  solver_adder #(
+    .WIDTH(32)
+  ) u_longest (
+    .a(pass_cycles_q),
+    .b(~pass_length_q),
+    .carry_in(1'b1),
+    .sum(unused_longest_difference),
+    .carry_out(not_longer)
+  );
+
   assign pass_end = pass_timing_q && (fit_done || output_done);
-  assign pass_length = pass_timer_q + 32'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || take_start) begin
-      capture_cycles_q <= '0;
-      align_cycles_q <= '0;
       align_counting_q <= 1'b0;
       align_started_q <= 1'b0;
-      pass_timer_q <= '0;
       pass_timing_q <= 1'b0;
-      pass_cycles_q <= '0;
     end else begin
-      if ((state_q == ARM_ORX || state_q == ARM_TX || state_q == CAPTURE) && !(tx_full && obs_full)) begin
-        capture_cycles_q <= capture_cycles_q + 32'd1;
-      end
-
       if (pass_first_read && !align_started_q) begin
         align_started_q <= 1'b1;
         align_counting_q <= 1'b1;
-        align_cycles_q <= 32'd1;
-      end else if (align_counting_q) begin
-        align_cycles_q <= align_cycles_q + 32'd1;
-        if (output_done || state_q == STOP) begin
-          align_counting_q <= 1'b0;
-        end
+      end else if (align_counting_q && (output_done || state_q == STOP)) begin
+        align_counting_q <= 1'b0;
       end
 
       if (pass_first_read) begin
         pass_timing_q <= 1'b1;
-        pass_timer_q <= 32'd1;
       end else if (pass_end) begin
         pass_timing_q <= 1'b0;
-        if (pass_length > pass_cycles_q) begin
-          pass_cycles_q <= pass_length;
+      end
+    end
+  end
+
+  // The counts are cleared at START and reported only after it, so they
+  // take no reset.
+  always_ff @(posedge clk) begin
+    if (take_start) begin
+      capture_cycles_q <= '0;
+      align_cycles_q <= '0;
+      pass_length_q <= '0;
+      pass_cycles_q <= '0;
+    end else begin
+      if ((state_q == ARM_ORX || state_q == ARM_TX || state_q == CAPTURE) && !(tx_full && obs_full)) begin
+        capture_cycles_q <= capture_next;
+      end
+
+      if (pass_first_read && !align_started_q) begin
+        align_cycles_q <= 32'd1;
+      end else if (align_counting_q) begin
+        align_cycles_q <= align_next;
+      end
+
+      if (pass_first_read) begin
+        pass_length_q <= 32'd2;
+      end else if (pass_end) begin
+        if (!not_longer) begin
+          pass_cycles_q <= pass_length_q;
         end
       end else if (pass_timing_q) begin
-        pass_timer_q <= pass_timer_q + 32'd1;
+        pass_length_q <= pass_length_next;
       end
     end
   end

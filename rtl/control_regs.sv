@@ -163,16 +163,19 @@ module control_regs (
   logic        staging_open;
 
   // Write channel
+  // Address and data are registered at the port and the write is done from
+  // the registers a cycle later, because the input delay takes half of the
+  // cfg period and leaves too little for the decode.
   assign aw_take = s_axil_awvalid && awready_q;
   assign w_take = s_axil_wvalid && wready_q;
-  assign aw_have = aw_held_q || aw_take;
-  assign w_have = w_held_q || w_take;
-  assign write_fire = aw_have && w_have;
+  assign write_fire = aw_held_q && w_held_q;
+  assign aw_have = aw_take || (aw_held_q && !write_fire);
+  assign w_have = w_take || (w_held_q && !write_fire);
   assign bvalid_next = write_fire || (bvalid_q && !s_axil_bready);
 
-  assign write_addr = aw_held_q ? aw_addr_q : s_axil_awaddr[11:2];
-  assign write_data = w_held_q ? w_data_q : s_axil_wdata;
-  assign write_strobe = w_held_q ? w_strobe_q : s_axil_wstrb;
+  assign write_addr = aw_addr_q;
+  assign write_data = w_data_q;
+  assign write_strobe = w_strobe_q;
   assign write_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
   always_ff @(posedge clk) begin
@@ -183,11 +186,11 @@ module control_regs (
       aw_held_q <= 1'b0;
       w_held_q <= 1'b0;
     end else begin
-      aw_held_q <= aw_have && !write_fire;
-      w_held_q <= w_have && !write_fire;
+      aw_held_q <= aw_have;
+      w_held_q <= w_have;
       bvalid_q <= bvalid_next;
-      awready_q <= !(aw_have && !write_fire) && !bvalid_next;
-      wready_q <= !(w_have && !write_fire) && !bvalid_next;
+      awready_q <= !aw_have && !bvalid_next;
+      wready_q <= !w_have && !bvalid_next;
     end
   end
 

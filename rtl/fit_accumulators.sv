@@ -5,7 +5,7 @@
 // products of the sample, two per multiplier. A multiply takes two stages
 // (operand select with Booth encoding, then partial products reduced to a
 // carry-save pair), and the sums accumulate in carry-save form, one product
-// per cycle. Three cycles after the last product the sums are resolved. In
+// per cycle. Six cycles after the last product the sums are resolved. In
 // an output pass four of the multipliers form the model products g * r
 // instead.
 module fit_accumulators (
@@ -220,9 +220,11 @@ module fit_accumulators (
 
     // Partial products, reduced to two rows modulo 2^48. The row signs are
     // carried as inverted top bits, and the constant that this leaves out,
-    // -2^18 (4^9 - 1) / 3, rides in the row of digit signs.
+    // -2^18 (4^9 - 1) / 3, rides in the row of digit signs. That row is kept
+    // out of the multiplier's tree, which then needs one level less, and is
+    // added after the product register from the registered digit signs.
     localparam int WIDTH = 48;
-    localparam int ROWS = DIGITS + 1;
+    localparam int ROWS = DIGITS;
     localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(-(64'sd262144 * 64'sd87381));
 
     function automatic int rows_left(input int rows, input int level);
@@ -245,12 +247,9 @@ module fit_accumulators (
 
     localparam int LEVELS = tree_levels(ROWS);
 
-    function automatic logic [ROWS*WIDTH-1:0] booth_rows(input logic [17:0] value, input logic [3*DIGITS-1:0] code, input logic round_up);
+    function automatic logic [ROWS*WIDTH-1:0] booth_rows(input logic [17:0] value, input logic [3*DIGITS-1:0] code);
         logic [18:0]      magnitude;
         logic [18:0]      term;
-        logic [WIDTH-1:0] signs;
-        signs = ROW_CONSTANT;
-        signs[15] = round_up;
         for (int digit = 0; digit < DIGITS; digit++) begin
             if (code[3 * digit]) begin
                 magnitude = {value[17], value};
@@ -261,9 +260,18 @@ module fit_accumulators (
             end
             term = code[3 * digit + 2] ? ~magnitude : magnitude;
             booth_rows[WIDTH * digit +: WIDTH] = WIDTH'({!term[18], term[17:0]}) << (2 * digit);
-            signs[2 * digit] = code[3 * digit + 2];
         end
-        booth_rows[WIDTH * DIGITS +: WIDTH] = signs;
+    endfunction
+
+    // digit signs in bits 8:0 and the rounding bit on top
+    function automatic logic [WIDTH-1:0] sign_row(input logic [DIGITS:0] signs);
+        logic [WIDTH-1:0] row;
+        row = ROW_CONSTANT;
+        row[15] = signs[DIGITS];
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            row[2 * digit] = signs[digit];
+        end
+        return row;
     endfunction
 
     function automatic logic [WIDTH-1:0] majority(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
@@ -271,11 +279,20 @@ module fit_accumulators (
     endfunction
 
     logic [1:0][WIDTH-1:0] product [9];
+    logic [DIGITS:0]       product_signs [9];
+    logic [1:0][WIDTH-1:0] folded [9];
 
     for (genvar index = 0; index < 9; index++) begin : g_multiplier
         logic [ROWS-1:0][WIDTH-1:0] rows;
+        logic [DIGITS:0]            signs;
+        logic [WIDTH-1:0]           correction;
 
-        assign rows = booth_rows(multiplicand[index], digits[index], rounding[index]);
+        assign rows = booth_rows(multiplicand[index], digits[index]);
+
+        for (genvar digit = 0; digit < DIGITS; digit++) begin : g_sign
+            assign signs[digit] = digits[index][3 * digit + 2];
+        end
+        assign signs[DIGITS] = rounding[index];
 
         for (genvar level = 0; level < LEVELS; level++) begin : g_level
             localparam int COUNT = rows_left(ROWS, level);
@@ -299,8 +316,14 @@ module fit_accumulators (
         always_ff @(posedge clk) begin
             if (advance) begin
                 product[index] <= g_level[LEVELS - 1].next[1:0];
+                product_signs[index] <= signs;
             end
         end
+
+        // the full product in two rows again
+        assign correction = sign_row(product_signs[index]);
+        assign folded[index][0] = product[index][0] ^ product[index][1] ^ correction;
+        assign folded[index][1] = majority(product[index][0], product[index][1], correction);
     end
 
     logic product_add;
@@ -320,10 +343,11 @@ module fit_accumulators (
     end
 
     // Each sum is kept as a sum row and a carry row, and a product enters
-    // through two carry-save steps. Once the last product is in, three
-    // resolve cycles add the rows in 16-bit chunks, each chunk taking the
-    // carry that its lower neighbour left in the cycle before.
-    localparam int CHUNK = 16;
+    // through two carry-save steps. Once the last product is in, six resolve
+    // cycles add the rows in 8-bit chunks, each chunk taking the carry that
+    // its lower neighbour left in the cycle before. Chunks of 16 bits missed
+    // the period after placement.
+    localparam int CHUNK = 8;
     localparam int CHUNKS = WIDTH / CHUNK;
 
     // carries into every bit, and the carries out of the lower chunks on top
@@ -363,24 +387,36 @@ module fit_accumulators (
     logic [CHUNKS-2:0] pending [9];
     logic [CHUNKS-1:0] resolve;
 
+    // The rows are cleared after a fit pass starts, well before its first
+    // product, and read only after it, so they take no reset. The clear runs
+    // through a shift register, one sum a cycle, because a single clear flop
+    // fanning out to every row bit missed the period, and identical copies
+    // would be merged by synthesis.
+    logic [8:0] clear_rows;
+
     always_ff @(posedge clk) begin
-        if (!rst_n || (pass_start && !pass_output)) begin
-            for (int index = 0; index < 9; index++) begin
+        if (!rst_n) begin
+            clear_rows <= '0;
+        end else begin
+            clear_rows <= {clear_rows[7:0], pass_start && !pass_output};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int index = 0; index < 9; index++) begin
+            logic [WIDTH-1:0]         partial_sum;
+            logic [WIDTH-1:0]         partial_carry;
+            logic [WIDTH+CHUNKS-2:0]  carry_in;
+            if (clear_rows[index]) begin
                 sum_row[index] <= '0;
                 carry_row[index] <= '0;
                 pending[index] <= '0;
-            end
-            used_count <= '0;
-        end else if (advance) begin
-            for (int index = 0; index < 9; index++) begin
-                logic [WIDTH-1:0]         partial_sum;
-                logic [WIDTH-1:0]         partial_carry;
-                logic [WIDTH+CHUNKS-2:0]  carry_in;
+            end else if (advance) begin
                 if (product_add) begin
-                    partial_sum = sum_row[index] ^ carry_row[index] ^ product[index][0];
-                    partial_carry = majority(sum_row[index], carry_row[index], product[index][0]);
-                    sum_row[index] <= partial_sum ^ partial_carry ^ product[index][1];
-                    carry_row[index] <= majority(partial_sum, partial_carry, product[index][1]);
+                    partial_sum = sum_row[index] ^ carry_row[index] ^ folded[index][0];
+                    partial_carry = majority(sum_row[index], carry_row[index], folded[index][0]);
+                    sum_row[index] <= partial_sum ^ partial_carry ^ folded[index][1];
+                    carry_row[index] <= majority(partial_sum, partial_carry, folded[index][1]);
                 end else if (resolve != '0) begin
                     carry_in = carries(sum_row[index], carry_row[index], pending[index]);
                     sum_row[index] <= sum_row[index] ^ carry_row[index] ^ carry_in[WIDTH-1:0];
@@ -388,9 +424,14 @@ module fit_accumulators (
                     pending[index] <= carry_in[WIDTH+CHUNKS-2:WIDTH];
                 end
             end
-            if (product_add && product_count) begin
-                used_count <= used_count + 12'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || (pass_start && !pass_output)) begin
+            used_count <= '0;
+        end else if (advance && product_add && product_count) begin
+            used_count <= used_count + 12'd1;
         end
     end
 
@@ -417,9 +458,9 @@ module fit_accumulators (
     assign model_used = slot_used;
     assign model_last = slot_last;
     assign model_obs = observed;
-    assign model_products[0] = {product[2][1][36:0], product[2][0][36:0]};
-    assign model_products[1] = {product[3][1][36:0], product[3][0][36:0]};
-    assign model_products[2] = {product[4][1][36:0], product[4][0][36:0]};
-    assign model_products[3] = {product[5][1][36:0], product[5][0][36:0]};
+    assign model_products[0] = {folded[2][1][36:0], folded[2][0][36:0]};
+    assign model_products[1] = {folded[3][1][36:0], folded[3][0][36:0]};
+    assign model_products[2] = {folded[4][1][36:0], folded[4][0][36:0]};
+    assign model_products[3] = {folded[5][1][36:0], folded[5][0][36:0]};
 
 endmodule

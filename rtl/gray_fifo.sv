@@ -91,8 +91,15 @@ module gray_fifo #(
     end
   end
 
+  // The store write leaves out the flush, which keeps the reset tree off the
+  // store's enables. A write during a flush lands beyond the write pointer,
+  // where the read side never looks.
+  logic wr_store;
+
+  assign wr_store = wr_en && !wr_full;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
+    if (wr_store) begin
       store[wr_bin_q[ADDR-1:0]] <= wr_data;
     end
   end

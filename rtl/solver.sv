@@ -1,9 +1,9 @@
 // Gauss-Newton solve of one fit pass, new delay first and the gain after it.
 // A fixed schedule, indexed by the cycle count since solve_start, drives one
 // three-stage multiplier, one radix-4 divider and a shared normalize-and-shift
-// unit, so every result lands on a known cycle. delay_valid comes 47 cycles
+// unit, so every result lands on a known cycle. delay_valid comes 48 cycles
 // after solve_start and solve_done 75 cycles after it. A refused solve ends
-// after 1 cycle (too few samples) or 14 cycles (pivot under the floor).
+// after 2 cycles (too few samples) or 14 cycles (pivot under the floor).
 module solver (
   input  logic               clk,
   input  logic               rst_n,
@@ -137,7 +137,10 @@ module solver (
   logic signed [63:0] accumulator_q;
   logic signed [63:0] wide_a_q;
   logic signed [63:0] wide_b_q;
-  logic [6:0]         length_q;
+  logic [6:0]         shift_31_q;
+  logic [6:0]         shift_32_q;
+  logic               overflow_q;
+  logic [6:0]         exponent_shift_q;
   logic               energy_zero_q;
   logic signed [31:0] energy1_q;
   logic signed [31:0] cross1_q;
@@ -156,15 +159,20 @@ module solver (
   logic               close_i_q;
 
   // Helpers
-  function automatic logic [6:0] bit_length(input logic [63:0] mask);
-    logic [63:0] smear;
+  function automatic logic [63:0] smear(input logic [63:0] mask);
+    logic [63:0] smeared;
+    smeared = mask;
+    for (int span = 1; span < 64; span = span * 2) begin
+      smeared = smeared | (smeared >> span);
+    end
+    return smeared;
+  endfunction
+
+  // length from a smeared mask, whose ones run from bit 0 to the top bit
+  function automatic logic [6:0] smeared_length(input logic [63:0] smeared);
     logic [63:0] top;
     logic [6:0]  length;
-    smear = mask;
-    for (int span = 1; span < 64; span = span * 2) begin
-      smear = smear | (smear >> span);
-    end
-    top = smear & ~(smear >> 1);
+    top = smeared & ~(smeared >> 1);
     length = '0;
     for (int position = 0; position < 64; position++) begin
       if (top[position]) begin
@@ -174,12 +182,12 @@ module solver (
     return length;
   endfunction
 
-  function automatic logic [63:0] magnitude(input logic signed [63:0] value);
-    return value ^ {64{value[63]}};
+  function automatic logic [6:0] bit_length(input logic [63:0] mask);
+    return smeared_length(smear(mask));
   endfunction
 
-  function automatic logic [6:0] excess(input logic [6:0] length, input int width);
-    return (length > 7'(width - 1)) ? length - 7'(width - 1) : 7'd0;
+  function automatic logic [63:0] magnitude(input logic signed [63:0] value);
+    return value ^ {64{value[63]}};
   endfunction
 
   // Sum normalization shift, taken from the inputs. Bit 47 of a sum XOR its
@@ -424,6 +432,10 @@ module solver (
   endfunction
 
   control_t   control_q;
+  logic       shift_from_b_q;
+  logic       shift_by_32_q;
+  logic       shift_by_exponent_q;
+  logic       first_gain_q;
   logic       issue;
   operand_a_t operand_a;
   operand_b_t operand_b;
@@ -435,7 +447,6 @@ module solver (
   logic [4:0] quotient_bits;
   logic       measure;
   length_t    length_source;
-  shift_t     shift_source;
 
   assign issue = control_q.issue;
   assign operand_a = control_q.operand_a;
@@ -448,7 +459,6 @@ module solver (
   assign quotient_bits = control_q.quotient_bits;
   assign measure = control_q.measure;
   assign length_source = control_q.length_source;
-  assign shift_source = control_q.shift_source;
 
   // Operand select
   logic signed [30:0] quotient;
@@ -491,7 +501,7 @@ module solver (
   // Multiplier and product tags
   logic               product_valid;
   logic signed [63:0] product;
-  tag_t               tag_q [0:2];
+  tag_t               tag_q [0:1];
 
   solver_multiplier #(
     .WIDTH(32)
@@ -506,10 +516,29 @@ module solver (
     .product(product)
   );
 
+  // The last tag is decoded as it is registered, because its selects fan out
+  // over 64 bits in front of the accumulate adder. The fixed bases are set up
+  // here, and the accumulator's copy for the base is zeroed as it is written
+  // unless the next product adds to it, so the two only need an OR.
+  logic signed [63:0] base_fixed_q;
+  logic signed [63:0] base_accumulator_q;
+  logic               target_wide_a_q;
+  logic               target_wide_b_q;
+  logic               target_coupling_i_q;
+  logic               target_coupling_q_q;
+
   always_ff @(posedge clk) begin
     tag_q[0] <= issue_tag;
     tag_q[1] <= tag_q[0];
-    tag_q[2] <= tag_q[1];
+    case (tag_q[1].base)
+      BASE_RY_RE: base_fixed_q <= 64'(ry_re_q) <<< 16;
+      BASE_RY_IM: base_fixed_q <= 64'(ry_im_q) <<< 16;
+      default:    base_fixed_q <= '0;
+    endcase
+    target_wide_a_q <= (tag_q[1].target == TARGET_WIDE_A);
+    target_wide_b_q <= (tag_q[1].target == TARGET_WIDE_B);
+    target_coupling_i_q <= (tag_q[1].target == TARGET_COUPLING_I);
+    target_coupling_q_q <= (tag_q[1].target == TARGET_COUPLING_Q);
   end
 
   // Accumulate
@@ -517,13 +546,16 @@ module solver (
   logic [63:0]        accumulated;
   logic               unused_accumulate_carry;
 
-  always_comb begin
-    case (tag_q[2].base)
-      BASE_ACCUMULATOR: base_value = accumulator_q;
-      BASE_RY_RE:       base_value = 64'(ry_re_q) <<< 16;
-      BASE_RY_IM:       base_value = 64'(ry_im_q) <<< 16;
-      default:          base_value = '0;
-    endcase
+  assign base_value = base_accumulator_q | base_fixed_q;
+
+  always_ff @(posedge clk) begin
+    if (tag_q[1].base != BASE_ACCUMULATOR) begin
+      base_accumulator_q <= '0;
+    end else if (product_valid) begin
+      base_accumulator_q <= accumulated;
+    end else begin
+      base_accumulator_q <= accumulator_q;
+    end
   end
 
   solver_adder #(
@@ -570,14 +602,75 @@ module solver (
   );
 
   // Normalize: length of the significant bits
-  logic [63:0] length_mask;
+  // Only bits 63:30 decide a shift. Both registers are smeared before the
+  // source is chosen, so the select comes late in the path. Each smear is a
+  // prefix OR from the top whose nodes are kept, because ABC folds a plain
+  // one into a chain that misses the period after placement.
+  localparam int MEASURED = 34;
 
-  always_comb begin
-    case (length_source)
-      LENGTH_WIDE_A: length_mask = magnitude(wide_a_q);
-      LENGTH_WIDE_B: length_mask = magnitude(wide_b_q);
-      default:       length_mask = magnitude(wide_a_q) | magnitude(wide_b_q);
-    endcase
+  logic [MEASURED-1:0] magnitude_top [2];
+  logic [MEASURED-1:0] smeared_top [2];
+  logic [63:0]         length_mask;
+  logic                length_a;
+  logic                length_b;
+
+  assign magnitude_top[0] = MEASURED'(magnitude(wide_a_q) >> (64 - MEASURED));
+  assign magnitude_top[1] = MEASURED'(magnitude(wide_b_q) >> (64 - MEASURED));
+
+  for (genvar source = 0; source < 2; source++) begin : g_smear
+    localparam int LEVELS = $clog2(MEASURED);
+
+    // bit i of the prefix is bit MEASURED - 1 - i of the source
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      logic [MEASURED-1:0] group_any;
+      logic [MEASURED-1:0] previous_any;
+
+      if (level == 0) begin : g_first
+        for (genvar position = 0; position < MEASURED; position++) begin : g_reverse
+          assign previous_any[position] = magnitude_top[source][MEASURED - 1 - position];
+        end
+      end else begin : g_chain
+        assign previous_any = g_level[level-1].group_any;
+      end
+
+      for (genvar position = 0; position < MEASURED; position++) begin : g_position
+        localparam int SOURCE = ((position >> level) << level) - 1;
+
+        if (((position >> level) & 1) == 1) begin : g_merge
+          (* keep *) logic merged_any;
+
+          assign merged_any = previous_any[position] | previous_any[SOURCE];
+          assign group_any[position] = merged_any;
+        end else begin : g_keep
+          assign group_any[position] = previous_any[position];
+        end
+      end
+    end
+
+    for (genvar position = 0; position < MEASURED; position++) begin : g_output
+      assign smeared_top[source][MEASURED - 1 - position] = g_level[LEVELS-1].group_any[position];
+    end
+  end
+
+  assign length_a = (length_source != LENGTH_WIDE_B);
+  assign length_b = (length_source != LENGTH_WIDE_A);
+  assign length_mask = {(smeared_top[0] & {MEASURED{length_a}}) | (smeared_top[1] & {MEASURED{length_b}}), 30'd0};
+
+  // The shifts are taken from the smeared mask as it is measured, so that
+  // the shift in the next cycle starts from registers. The mask is all ones
+  // up to its top bit, so the excess of its length over 30 bits is the length
+  // of its bits from 30 up. nm << e overflows when |nm| has a bit set from
+  // 63 - e up, which is tested against a mask made from e beforehand.
+  logic [63:0] overflow_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (measure) begin
+      shift_31_q <= smeared_length(length_mask >> 30);
+      shift_32_q <= smeared_length(length_mask >> 31);
+      overflow_q <= |(magnitude(wide_a_q) & overflow_mask_q);
+    end
+    exponent_shift_q <= 7'(-exponent_q);
+    overflow_mask_q <= {64{1'b1}} << (6'd63 - exponent_q[5:0]);
   end
 
   // Normalize: shared right shift
@@ -587,29 +680,11 @@ module solver (
   logic [6:0]         shift_amount;
   logic signed [63:0] shifted;
 
-  assign shift_31 = excess(length_q, 31);
-  assign shift_32 = excess(length_q, 32);
+  assign shift_31 = shift_31_q;
+  assign shift_32 = shift_32_q;
 
-  always_comb begin
-    case (shift_source)
-      SHIFT_A_31: begin
-        shift_in = wide_a_q;
-        shift_amount = shift_31;
-      end
-      SHIFT_B_31: begin
-        shift_in = wide_b_q;
-        shift_amount = shift_31;
-      end
-      SHIFT_B_32: begin
-        shift_in = wide_b_q;
-        shift_amount = shift_32;
-      end
-      default: begin
-        shift_in = wide_a_q;
-        shift_amount = 7'(-exponent_q);
-      end
-    endcase
-  end
+  assign shift_in = shift_from_b_q ? wide_b_q : wide_a_q;
+  assign shift_amount = shift_by_exponent_q ? exponent_shift_q : (shift_by_32_q ? shift_32 : shift_31);
 
   assign shifted = shift_in >>> shift_amount[5:0];
 
@@ -618,7 +693,7 @@ module solver (
   logic               top_overflow;
   logic signed [63:0] top_scaled;
 
-  assign top_overflow = !exponent_q[6] && (length_q + 7'(exponent_q) > 7'd63);
+  assign top_overflow = !exponent_q[6] && overflow_q;
 
   always_comb begin
     if (top_overflow) begin
@@ -630,13 +705,22 @@ module solver (
     end
   end
 
-  // Pivot test, with Dt - P left in the accumulator
+  // Pivot test, with Dt - P left in the accumulator. rr is still from cycle
+  // 2 on, so its zero test is registered.
   logic refuse_pivot;
+  logic rr_zero_q;
 
-  assign refuse_pivot = rr_q[47] || (rr_q == '0) || energy_zero_q || accumulator_q[63];
+  always_ff @(posedge clk) begin
+    rr_zero_q <= (rr_q == '0);
+  end
 
-  // Delay update, clamped to +/-2^28
+  assign refuse_pivot = rr_q[47] || rr_zero_q || energy_zero_q || accumulator_q[63];
+
+  // Delay update, clamped to +/-2^28. The sum is registered in cycle 46 and
+  // clamped in cycle 47, because the clamp's wide compares do not fit behind
+  // the adder.
   logic [32:0]        delay_sum;
+  logic [32:0]        delay_sum_q;
   logic               unused_delay_carry;
   logic signed [31:0] delay_clamped;
 
@@ -651,12 +735,12 @@ module solver (
   );
 
   always_comb begin
-    if (!delay_sum[32] && (delay_sum[31:29] != '0 || (delay_sum[28] && delay_sum[27:0] != '0))) begin
+    if (!delay_sum_q[32] && (delay_sum_q[31:29] != '0 || (delay_sum_q[28] && delay_sum_q[27:0] != '0))) begin
       delay_clamped = 32'h10000000;
-    end else if (delay_sum[32] && delay_sum[31:28] != 4'hf) begin
+    end else if (delay_sum_q[32] && delay_sum_q[31:28] != 4'hf) begin
       delay_clamped = 32'hf0000000;
     end else begin
-      delay_clamped = delay_sum[31:0];
+      delay_clamped = delay_sum_q[31:0];
     end
   end
 
@@ -691,7 +775,7 @@ module solver (
   logic [3:0]         unused_close_carry;
   logic               gain_close;
 
-  assign previous_gain = (cycle_q == 7'd1) ? gain_used_i_q : gain_used_q_q;
+  assign previous_gain = first_gain_q ? gain_used_i_q : gain_used_q_q;
 
   solver_adder #(
     .WIDTH(20)
@@ -735,23 +819,47 @@ module solver (
 
   assign gain_close = below_high[19] && above_low[19];
 
+  // The used-sample floor is compared at solve_start and acted on in cycle 1,
+  // which keeps the compare out of the paths into the result registers.
+  logic enough_used_q;
+  logic too_few;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      enough_used_q <= (used_count >= used_floor);
+    end
+  end
+
+  assign too_few = (cycle_q == 7'd1) && !enough_used_q;
+
   // Control register
   logic starting;
   logic continuing;
   logic [6:0] next_cycle;
 
-  assign starting = accept && (used_count >= used_floor);
-  assign continuing = running_q && !(cycle_q == 7'd13 && refuse_pivot) && (cycle_q != 7'd74);
+  assign starting = accept;
+  assign continuing = running_q && !too_few && !(cycle_q == 7'd13 && refuse_pivot) && (cycle_q != 7'd74);
   assign next_cycle = accept ? 7'd1 : cycle_q + 1'b1;
+
+  control_t next_control;
+
+  assign next_control = (starting || continuing) ? schedule(next_cycle) : IDLE_CONTROL;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_q <= IDLE_CONTROL;
-    end else if (starting || continuing) begin
-      control_q <= schedule(next_cycle);
     end else begin
-      control_q <= IDLE_CONTROL;
+      control_q <= next_control;
     end
+  end
+
+  // The shifter's selects fan out over 64 bits, so they are also kept
+  // decoded.
+  always_ff @(posedge clk) begin
+    shift_from_b_q <= (next_control.shift_source == SHIFT_B_31) || (next_control.shift_source == SHIFT_B_32);
+    shift_by_32_q <= (next_control.shift_source == SHIFT_B_32);
+    shift_by_exponent_q <= (next_control.shift_source == SHIFT_A_EXPONENT);
+    first_gain_q <= accept;
   end
 
   // Sequence and outputs
@@ -761,9 +869,6 @@ module solver (
       cycle_q <= '0;
       delay_valid <= 1'b0;
       solve_done <= 1'b0;
-      delay_new <= '0;
-      gain_new_i <= '0;
-      gain_new_q <= '0;
       converged <= 1'b0;
       solve_error <= 1'b0;
       error_code <= '0;
@@ -773,44 +878,35 @@ module solver (
 
       if (accept) begin
         cycle_q <= 7'd1;
-        if (used_count < used_floor) begin
-          solve_done <= 1'b1;
-          delay_new <= delay_used;
-          gain_new_i <= gain_used_i;
-          gain_new_q <= gain_used_q;
-          converged <= 1'b0;
-          solve_error <= 1'b1;
-          error_code <= 2'd1;
-        end else begin
-          running_q <= 1'b1;
-        end
+        running_q <= 1'b1;
       end else if (running_q) begin
         cycle_q <= cycle_q + 1'b1;
 
         case (cycle_q)
+          7'd1: begin
+            if (!enough_used_q) begin
+              running_q <= 1'b0;
+              solve_done <= 1'b1;
+              converged <= 1'b0;
+              solve_error <= 1'b1;
+              error_code <= 2'd1;
+            end
+          end
           7'd13: begin
             if (refuse_pivot) begin
               running_q <= 1'b0;
               solve_done <= 1'b1;
-              delay_new <= delay_used_q;
-              gain_new_i <= gain_used_i_q;
-              gain_new_q <= gain_used_q_q;
               converged <= 1'b0;
               solve_error <= 1'b1;
               error_code <= 2'd2;
             end
           end
-          7'd46: begin
+          7'd47: begin
             delay_valid <= 1'b1;
-            delay_new <= delay_clamped;
-          end
-          7'd62: begin
-            gain_new_i <= 18'(quotient);
           end
           7'd74: begin
             running_q <= 1'b0;
             solve_done <= 1'b1;
-            gain_new_q <= 18'(quotient);
             converged <= same_phase_q && close_i_q && gain_close;
             solve_error <= 1'b0;
             error_code <= 2'd0;
@@ -819,6 +915,34 @@ module solver (
           end
         endcase
       end
+    end
+  end
+
+  // Results. A refused solve returns the values it was given. They are all
+  // loaded before solve_done, so they take no reset.
+  logic refused;
+
+  assign refused = running_q && (too_few || (cycle_q == 7'd13 && refuse_pivot));
+
+  always_ff @(posedge clk) begin
+    if (refused) begin
+      delay_new <= delay_used_q;
+      gain_new_i <= gain_used_i_q;
+      gain_new_q <= gain_used_q_q;
+    end else if (running_q) begin
+      case (cycle_q)
+        7'd47: begin
+          delay_new <= delay_clamped;
+        end
+        7'd62: begin
+          gain_new_i <= 18'(quotient);
+        end
+        7'd74: begin
+          gain_new_q <= 18'(quotient);
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -841,20 +965,21 @@ module solver (
       floor_q <= floor_limited;
     end
 
-    if (measure) begin
-      length_q <= bit_length(length_mask);
-    end
 
     if (product_valid) begin
       accumulator_q <= accumulated;
-      case (tag_q[2].target)
-        TARGET_WIDE_A:     wide_a_q <= accumulated;
-        TARGET_WIDE_B:     wide_b_q <= accumulated;
-        TARGET_COUPLING_I: coupling_i_q <= accumulated[47:16];
-        TARGET_COUPLING_Q: coupling_q_q <= accumulated[47:16];
-        default: begin
-        end
-      endcase
+      if (target_wide_a_q) begin
+        wide_a_q <= accumulated;
+      end
+      if (target_wide_b_q) begin
+        wide_b_q <= accumulated;
+      end
+      if (target_coupling_i_q) begin
+        coupling_i_q <= accumulated[47:16];
+      end
+      if (target_coupling_q_q) begin
+        coupling_q_q <= accumulated[47:16];
+      end
     end
 
     if (running_q) begin
@@ -904,7 +1029,10 @@ module solver (
         7'd28: begin
           gain0_q_q <= 20'(quotient);
         end
-        7'd47: begin
+        7'd46: begin
+          delay_sum_q <= delay_sum;
+        end
+        7'd48: begin
           same_phase_q <= (phase_new[23:1] == phase_used[23:1]);
         end
         7'd62: begin

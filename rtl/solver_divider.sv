@@ -1,9 +1,9 @@
 // Signed over positive divider, truncating toward zero and saturating to a
 // quotient of quotient_bits signed bits. The magnitude is divided by a
 // restoring radix-4 loop that retires two quotient bits per cycle from three
-// parallel trial subtractions (d, 2d, 3d). Saturation is decided before the
-// loop by comparing |n| >> (quotient_bits - 1) with d, so the loop only ever
-// produces quotients below 2^(quotient_bits - 1). Start to done always takes
+// parallel trial subtractions (d, 2d, 3d). Saturation is decided by
+// comparing |n| >> (quotient_bits - 1) with d, so the loop only ever has to
+// produce quotients below 2^(quotient_bits - 1). Start to done always takes
 // quotient_bits / 2 + 3 cycles.
 module solver_divider #(
   parameter int NUMERATOR_WIDTH = 64,
@@ -40,7 +40,8 @@ module solver_divider #(
   logic [BITS_WIDTH-1:0]        bits_q;
   logic [BITS_WIDTH-1:0]        high_shift_q;
   logic [BITS_WIDTH-1:0]        count_q;
-  logic                         saturate_q;
+  logic [DENOMINATOR_WIDTH-1:0] high_low_q;
+  logic                         high_fits_q;
   logic [DENOMINATOR_WIDTH-1:0] remainder_q;
   logic [1:0]                   pair_q;
   logic [QUOTIENT_WIDTH-1:0]    magnitude_quotient_q;
@@ -67,12 +68,15 @@ module solver_divider #(
     .carry_out(unused_triple_carry)
   );
 
-  // Saturation test and first remainder
+  // Saturation test and first remainder. The shifted dividend is kept from
+  // SETUP and compared with d in the cycle that uses the test, because the
+  // wide shift and the compare do not fit in one cycle.
   logic [BITS_WIDTH-1:0]        steps;
   logic [NUMERATOR_WIDTH-1:0]   high;
   logic [DENOMINATOR_WIDTH-1:0] high_less_divisor;
   logic                         high_fits;
   logic                         high_not_below;
+  logic                         saturate;
 
   assign steps = bits_q >> 1;
   assign high = magnitude_q >> high_shift_q;
@@ -81,12 +85,14 @@ module solver_divider #(
   solver_adder #(
     .WIDTH(DENOMINATOR_WIDTH)
   ) u_compare (
-    .a(high[DENOMINATOR_WIDTH-1:0]),
+    .a(high_low_q),
     .b(~divisor_q),
     .carry_in(1'b1),
     .sum(high_less_divisor),
     .carry_out(high_not_below)
   );
+
+  assign saturate = !high_fits_q || high_not_below;
 
   // Next pair of dividend bits, fetched a cycle ahead
   logic [BITS_WIDTH-1:0]      pair_index;
@@ -138,21 +144,22 @@ module solver_divider #(
     .carry_out(fits3)
   );
 
-  always_comb begin
-    if (fits3) begin
-      digit = 2'd3;
-      next_partial = trial3;
-    end else if (fits2) begin
-      digit = 2'd2;
-      next_partial = trial2;
-    end else if (fits1) begin
-      digit = 2'd1;
-      next_partial = trial1;
-    end else begin
-      digit = 2'd0;
-      next_partial = partial;
-    end
-  end
+  // A fit at 3d implies fits at 2d and d, so the digit is picked by one-hot
+  // selects and an AND-OR rather than a chain of priority muxes.
+  logic take3;
+  logic take2;
+  logic take1;
+  logic take0;
+
+  assign take3 = fits3;
+  assign take2 = fits2 && !fits3;
+  assign take1 = fits1 && !fits2;
+  assign take0 = !fits1;
+  assign digit = {fits2, take3 || take1};
+  assign next_partial = (trial3 & {PARTIAL_WIDTH{take3}})
+                      | (trial2 & {PARTIAL_WIDTH{take2}})
+                      | (trial1 & {PARTIAL_WIDTH{take1}})
+                      | (partial & {PARTIAL_WIDTH{take0}});
 
   // Signed result
   logic [QUOTIENT_WIDTH-1:0] largest;
@@ -213,26 +220,34 @@ module solver_divider #(
         high_shift_q <= quotient_bits - 1'b1;
       end
       SETUP: begin
-        saturate_q <= !high_fits || high_not_below;
-        remainder_q <= bits_q[0] ? high[DENOMINATOR_WIDTH-1:0] : high[DENOMINATOR_WIDTH:1];
-        pair_q <= pair_window[1:0];
+        high_low_q <= high[DENOMINATOR_WIDTH-1:0];
+        high_fits_q <= high_fits;
         count_q <= steps;
         magnitude_quotient_q <= '0;
       end
       ITERATE: begin
-        remainder_q <= next_partial[DENOMINATOR_WIDTH-1:0];
-        pair_q <= pair_window[1:0];
         count_q <= count_q - 1'b1;
         magnitude_quotient_q <= {magnitude_quotient_q[QUOTIENT_WIDTH-3:0], digit};
       end
       default: begin
-        if (saturate_q) begin
+        if (saturate) begin
           quotient <= negative_q ? ~largest : largest;
         end else begin
           quotient <= negative_q ? negated_quotient : magnitude_quotient_q;
         end
       end
     endcase
+  end
+
+  // The remainder and the next pair load in every cycle, since they are only
+  // read in ITERATE, which keeps a hold mux off the step's critical path.
+  always_ff @(posedge clk) begin
+    if (state_q == SETUP) begin
+      remainder_q <= bits_q[0] ? high[DENOMINATOR_WIDTH-1:0] : high[DENOMINATOR_WIDTH:1];
+    end else begin
+      remainder_q <= next_partial[DENOMINATOR_WIDTH-1:0];
+    end
+    pair_q <= pair_window[1:0];
   end
 
   assign busy = (state_q != IDLE);
