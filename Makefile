@@ -37,6 +37,7 @@ $(foreach vt,$(VT_TAGS),\
 endef
 
 SS_LIBS    := $(strip $(call corner_libs,SS))
+FF_LIBS    := $(strip $(call corner_libs,FF))
 FLOP_LIB   := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -49,7 +50,7 @@ export FLOW_DIR    := $(CURDIR)/flow
 export OUT_DIR     := $(BUILD)
 export TOP         := $(DESIGN)
 export THREADS
-export SS_LIBS MACRO_LIBS FLOP_LIB TECH_LEF CELL_LEFS MACRO_LEFS
+export SS_LIBS FF_LIBS MACRO_LIBS FLOP_LIB TECH_LEF CELL_LEFS MACRO_LEFS
 export SDC_FUNC SDC_SHIFT SDC_CAPTURE
 
 FLOW_LIB := flow/settings.tcl flow/lib.tcl
@@ -70,7 +71,7 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan grid place cts_trial reports picture check check_damaged ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial cts route finish gds reports picture check check_damaged clock_area check_clock_damaged own_checks signoff ci clean FORCE
 FORCE:
 
 all: grid reports cts_trial
@@ -80,6 +81,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 grid: $(BUILD)/reports/grid.txt
 place: $(BUILD)/3_place.odb
 cts_trial: $(BUILD)/reports/cts_trial.txt
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 reports: $(BUILD)/reports/timing.txt
 
 # Synthesis, which depends only on its own part of the settings
@@ -122,6 +127,40 @@ $(BUILD)/reports/cts_trial.txt: $(BUILD)/stamps/cts_trial
 	$(call run,4_cts_trial,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_trial.tcl)
 	@cat $@
 
+# Clock trees and setup repair, then hold repair at both corners
+$(BUILD)/stamps/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_LIB) $(SDC_ALL),)
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/stamps/cts
+	$(call run,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl)
+	@cat $(BUILD)/reports/cts.txt
+
+$(BUILD)/stamps/hold: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/hold.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/hold
+	$(call run,4_hold,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/hold.tcl)
+	@cat $(BUILD)/reports/hold.txt
+
+# Global and detailed route
+$(BUILD)/stamps/route: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route
+	$(call run,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
+	@cat $(BUILD)/reports/route.txt
+
+# Fill, final database, netlist and parasitics
+$(BUILD)/stamps/finish: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb flow/finish.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/finish
+	$(call run,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)
+	@cat $(BUILD)/reports/finish.txt
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	$(call run,6_gds,$${PYTHON_EXE:-python3} flow/gds.py)
+
 # Reports after placement, one session a mode
 MODES := func shift capture
 
@@ -156,6 +195,33 @@ check_damaged: $(BUILD)/3_place.odb
 	  echo "check_floorplan passed a damaged database"; exit 1; fi
 	@grep -E "^FAIL" $(BUILD)/logs/check_damaged.log
 	@echo "check_floorplan rejected the damaged database"
+
+# Clock and area figures of the final layout, and their rejection of bad input
+clock_area: $(BUILD)/6_final.odb
+	@scripts/run_checks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
+check_clock_damaged: $(BUILD)/3_place.odb $(BUILD)/reports/cts_trial.txt
+	@CHECK_OUT=$(BUILD)/bad_input scripts/run_checks.sh --bad-input $(BUILD)/3_place.odb $(BUILD)/4_cts_trial.odb
+
+# The project's own figures on the final layout: clocks, area, reset,
+# scan shift and idle power
+own_checks: $(BUILD)/6_final.odb
+	@status=0; \
+	  scripts/run_checks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef || status=1; \
+	  RESET_BUILD=$(BUILD)/reset_rtl tests/reset/run.sh || status=1; \
+	  RESET_BUILD=$(BUILD)/reset_netlist tests/reset/run.sh $(BUILD)/6_final.v || status=1; \
+	  SCAN_BUILD=$(BUILD)/scan tests/scan/run.sh $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt || status=1; \
+	  POWER_BUILD=$(BUILD)/power tests/power/run.sh $(BUILD)/6_final.v $(BUILD)/6_final.spef || status=1; \
+	  exit $$status
+
+# Everything from a clean checkout to GDS, the sign-off command, then the
+# project's own checks. Both halves run even when the first fails.
+SIGNOFF_JOBS ?= 8
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory own_checks || status=1; \
+	  exit $$status
 
 # The bench runs beside the flow, and its log is shown at the end.
 ci:

@@ -784,8 +784,7 @@ Scan
 ----
 
 There are 16 scan chains, and every chain holds flops of one clock domain
-only. The lengths below were measured after stitching, in the run of the
-Floorplan section.
+only. The lengths below were measured after stitching in run r07.
 
 .. list-table::
    :header-rows: 1
@@ -796,22 +795,22 @@ Floorplan section.
      - Flops per chain
    * - core
      - 0 to 11
-     - 5,103
-     - 425 or 426
+     - 6,344
+     - 528 or 529
    * - cfg
      - 12 and 13
-     - 669
-     - 334 and 335
+     - 672
+     - 336
    * - tx
      - 14
-     - 607
-     - 607
+     - 606
+     - 606
    * - orx
      - 15
      - 350
      - 350
 
-The tx chain is the longest, so a load at 100 MHz takes 6.07 us.
+The tx chain is the longest, so a load at 100 MHz takes 6.06 us.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Flops are swapped to
 ``SDFHx1`` after the floorplan and stitched by location after global

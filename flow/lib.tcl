@@ -31,6 +31,24 @@ proc flow_read_db {odb} {
     read_db $odb
 }
 
+# Slow and fast corners in one session, for repair from the clock tree on.
+# The SRAMs have one view, which serves both.
+proc flow_read_corners {} {
+    global platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners ss ff
+    foreach {corner libs} [list ss $::env(SS_LIBS) ff $::env(FF_LIBS)] {
+        foreach lib [concat $libs $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc flow_read_db_corners {odb} {
+    flow_read_corners
+    read_db $odb
+}
+
 proc flow_write_report {name text} {
     global report_dir
     set file [open $report_dir/$name w]
@@ -254,4 +272,24 @@ proc flow_pin_constraints {} {
         }
         set_io_pin_constraint -pin_names $ports -region $region
     }
+}
+
+# Worst setup and hold slack over the loaded corners, in ps
+proc flow_slack_summary {} {
+    format "setup WNS %8.1f ps  TNS %10.1f ps  %5d failing  hold WNS %7.1f ps  %5d failing" \
+        [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {[sta::total_negative_slack_cmd max] / 1e-12}] \
+        [sta::endpoint_violation_count max] [expr {[sta::worst_slack_cmd min] / 1e-12}] [sta::endpoint_violation_count min]
+}
+
+# Markers that the detailed router left, from its report
+proc flow_route_violations {} {
+    global report_dir
+    set path $report_dir/route_drc.rpt
+    if {![file exists $path]} {
+        flow_fail "no router report at $path"
+    }
+    set file [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
 }

@@ -56,7 +56,7 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG* DHL* DLL*
 set place_density 0.62
 set place_timing_driven 0
 
-# Trial clock tree
+# Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_wire_layer M5
@@ -64,3 +64,18 @@ set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set insertion_target_ps 350
 set skew_target_ps 80
+set cfg_delay_cell HB4xp67_ASAP7_75t_R
+set cfg_match_ps 20
+set cfg_delay_cells_max 24
+
+# Repair after the tree and after global route, in ps
+set setup_margin_ps 10
+set hold_margin_ps 15
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# Global and detailed route
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15}
+set route_iterations 64
+
+# Finish
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

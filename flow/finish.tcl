@@ -1,0 +1,37 @@
+# Fill, final database, DEF, netlist and parasitics
+
+source $::env(FLOW_DIR)/lib.tcl
+
+flow_read_db_corners $build_dir/5_route.odb
+set ::clock_tree_built 1
+flow_read_sdc $::env(SDC_FUNC)
+flow_set_layers
+
+# Fill
+# Only plain fillers go in after routing, since the decap cells carry M1
+# shapes that can break spacing to the routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+flow_check_supply
+
+# The DEF and the database are written ahead of extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Parasitics, one SPEF a corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/6_final.spef
+}
+lappend lines "final  [flow_slack_summary]"
+flow_write_report finish.txt [join $lines \n]
+flow_write_report final_paths.txt [flow_capture {
+    report_checks -path_delay max -scenes ss -fields {fanout cap slew} -digits 1
+    report_checks -path_delay min -scenes ff -fields {fanout cap slew} -digits 1
+}]
+puts [join $lines \n]

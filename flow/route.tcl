@@ -1,0 +1,54 @@
+# Global route, repair on routed estimates, antennas and detailed route
+
+source $::env(FLOW_DIR)/lib.tcl
+
+flow_read_db_corners $build_dir/4_cts.odb
+set ::clock_tree_built 1
+flow_read_sdc $::env(SDC_FUNC)
+flow_set_layers
+flow_dont_use
+
+# Global route
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
+write_db $build_dir/5_1_grt.odb
+
+estimate_parasitics -global_routing
+set lines [list "after global route  [flow_slack_summary]"]
+
+# Hold repair on global-route parasitics
+# Setup is left to the tree stage, since a repair with both corners loaded
+# hardly moves at this size. Hold cells are free for this repair only.
+global_route -start_incremental
+repair_design
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+global_connect
+flow_check_supply
+
+estimate_parasitics -global_routing
+lappend lines "after repair        [flow_slack_summary]"
+flow_write_report route_paths.txt [flow_capture {
+    report_checks -path_delay max -scenes ss -fields {fanout cap slew} -digits 1
+    report_checks -path_delay min -scenes ff -fields {fanout cap slew} -digits 1
+}]
+write_db $build_dir/5_2_grt_repaired.odb
+
+# ASAP7 states no antenna rules and has no diode cell, so the check runs on
+# the global route and there is nothing to repair.
+check_antennas -report_file $report_dir/antenna_grt.rpt
+
+# Detailed route
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+lappend lines "router violations   [flow_route_violations]"
+
+flow_write_report route.txt [join $lines \n]
+puts [join $lines \n]
+
+write_db $build_dir/5_route.odb
