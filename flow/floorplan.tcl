@@ -152,6 +152,22 @@ set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 flow_write_report floorplan.txt [format "core %.2f x %.2f um\ncell area after scan swap %.1f um2\ntap area %.1f um2\nmacro area %.1f um2\nstarting utilization %.2f %%" \
     [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] $cell_area $tap_area $macro_area [expr {100.0 * $utilization}]]
 
+# The observation pairs face each other across a 6.8 um pin channel. In run
+# r07 the placer packed about 200 cells into one of them and the router
+# could not reach the bank's pins (DRT-0255), so the channels stay empty.
+set obs_banks {}
+foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        lappend obs_banks $inst
+    }
+}
+foreach {left right} $obs_banks {
+    set a [$left getBBox]
+    set b [$right getBBox]
+    create_blockage -region [list [expr {double([$a xMax]) / $dbu}] [expr {double([$a yMin]) / $dbu}] \
+        [expr {double([$b xMin]) / $dbu}] [expr {double([$a yMax]) / $dbu}]]
+}
+
 # Pins by edge
 flow_pin_constraints
 
