@@ -152,20 +152,36 @@ set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 flow_write_report floorplan.txt [format "core %.2f x %.2f um\ncell area after scan swap %.1f um2\ntap area %.1f um2\nmacro area %.1f um2\nstarting utilization %.2f %%" \
     [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] $cell_area $tap_area $macro_area [expr {100.0 * $utilization}]]
 
-# The observation pairs face each other across a 6.8 um pin channel. In run
-# r07 the placer packed about 200 cells into one of them and the router
-# could not reach the bank's pins (DRT-0255), so the channels stay empty.
-set obs_banks {}
-foreach inst [flow_macros] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
-        lappend obs_banks $inst
+# Pin channels
+# Every bank pair faces across a pin channel, and the tap table's pins face
+# west. In run r07 the placer packed about 200 cells into one observation
+# channel and more against the tap table's 530 pins, and the router could
+# not reach those pins (DRT-0255). The channels stay free of cells, and so
+# does a strip in front of the tap table.
+proc block_region {x1 y1 x2 y2} {
+    global dbu
+    create_blockage -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+        [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+
+foreach cell {fakeram_256x128 fakeram7_256x32} {
+    set banks {}
+    foreach inst [flow_macros] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            lappend banks $inst
+        }
+    }
+    foreach {left right} $banks {
+        set a [$left getBBox]
+        set b [$right getBBox]
+        block_region [$a xMax] [$a yMin] [$b xMin] [$a yMax]
     }
 }
-foreach {left right} $obs_banks {
-    set a [$left getBBox]
-    set b [$right getBBox]
-    create_blockage -region [list [expr {double([$a xMax]) / $dbu}] [expr {double([$a yMin]) / $dbu}] \
-        [expr {double([$b xMin]) / $dbu}] [expr {double([$a yMax]) / $dbu}]]
+foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set box [$inst getBBox]
+        block_region [expr {[$box xMin] - round($table_pin_strip * $dbu)}] [$box yMin] [$box xMin] [$box yMax]
+    }
 }
 
 # Pins by edge

@@ -19,6 +19,7 @@ set tap_distance 25
 set tx_pair_channel 12.0
 set tx_gap {92.0 108.0}
 set obs_pair_channel 6.8
+set table_pin_strip 8.0
 set orx_pin_span {44.0 90.0}
 set trunk_pin_span 8.0
 
