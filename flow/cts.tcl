@@ -127,7 +127,7 @@ foreach macro $macros {
     $buffer setPlacementStatus PLACED
     incr index
 }
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -195,7 +195,7 @@ set added 0
 while {$core_mean - $cfg_mean > $cfg_match_ps && $added < $cfg_delay_cells_max} {
     insert_after $cfg_root $cfg_delay_cell "cfg_clk_delay_$added"
     incr added
-    detailed_placement
+    detailed_placement -max_displacement $dpl_max_displacement
     estimate_parasitics -placement
     set cfg_mean [mean_arrival cfg]
 }
@@ -213,7 +213,7 @@ write_db $build_dir/4_1_tree.odb
 # its own.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 optimize_mirroring
 check_placement -verbose
 

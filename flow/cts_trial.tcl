@@ -127,7 +127,7 @@ foreach macro $macros {
     incr index
 }
 
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

@@ -14,7 +14,7 @@ set lines [list "before     [flow_slack_summary]"]
 # Hold cells are free for this repair only.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -56,7 +56,7 @@ repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$flop_vt_tag/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$flop_vt_tag/H
 
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 optimize_mirroring
 check_placement -verbose
 

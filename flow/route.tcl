@@ -26,7 +26,7 @@ repair_design
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps
 set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
+detailed_placement -max_displacement $dpl_max_displacement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 global_connect
 flow_check_supply

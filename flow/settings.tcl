@@ -55,6 +55,9 @@ set core_root_cells {u_core_root.*}
 set tx_root_cells {u_tx_root.*}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICG* DHL* DLL* FILLER* DECAP* TAPCELL*}
 set place_density 0.62
+# Repair buffers that land over the tx banks and their blocked channel lie up
+# to 42 um from a free row, beyond the legalizer's default reach.
+set dpl_max_displacement {60 60}
 set place_timing_driven 0
 
 # Clock tree
