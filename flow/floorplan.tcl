@@ -158,13 +158,15 @@ flow_write_report floorplan.txt [format "core %.2f x %.2f um\ncell area after sc
 # channel and more against the tap table's 530 pins, and the router could
 # not reach those pins (DRT-0255). The channels stay free of cells, and so
 # does a strip in front of the tap table.
-proc block_region {x1 y1 x2 y2} {
+proc block_region {x1 y1 x2 y2 args} {
     global dbu
     create_blockage -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-        [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+        [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] {*}$args
 }
 
-foreach cell {fakeram_256x128 fakeram7_256x32} {
+# The tx channels are soft, because the legalizer must still find room near
+# the middle of the 84 um banks for the repair buffers over them.
+foreach {cell kind} {fakeram_256x128 -soft fakeram7_256x32 {}} {
     set banks {}
     foreach inst [flow_macros] {
         if {[[$inst getMaster] getName] eq $cell} {
@@ -174,7 +176,7 @@ foreach cell {fakeram_256x128 fakeram7_256x32} {
     foreach {left right} $banks {
         set a [$left getBBox]
         set b [$right getBBox]
-        block_region [$a xMax] [$a yMin] [$b xMin] [$a yMax]
+        block_region [$a xMax] [$a yMin] [$b xMin] [$a yMax] {*}$kind
     }
 }
 foreach inst [flow_macros] {
