@@ -186,6 +186,23 @@ foreach inst [flow_macros] {
     }
 }
 
+# The legalizer takes the rows under a hard blockage out of its grid and
+# then rejects the taps left there (DPL-0004), so they go. No cell is placed
+# in those rows to need them.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] \
+                && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 # Pins by edge
 flow_pin_constraints
 
