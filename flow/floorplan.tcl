@@ -187,8 +187,8 @@ foreach inst [flow_macros] {
 }
 
 # The legalizer takes the rows under a hard blockage out of its grid and
-# then rejects the taps left there (DPL-0004), so they go. No cell is placed
-# in those rows to need them.
+# then rejects the taps left there (DPL-0004), also those that only reach
+# into it, so they go. No cell is placed in those rows to need them.
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         continue
@@ -196,8 +196,8 @@ foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] \
-                && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+        if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] \
+                && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
             odb::dbInst_destroy $inst
         }
     }

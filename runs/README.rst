@@ -3,9 +3,9 @@ Runs
 
 One row for every run that decided something. Timing is setup at SS with
 5% OCV and the uncertainty of the constraints, after global and detailed
-placement with placement parasitics, and hold at the same corner. Cells are
-standard cells without taps. Routing has not been reached yet, so overflow
-and DRC counts are not available.
+placement with placement parasitics, and hold at the same corner, unless the stage says
+otherwise. Cells are standard cells without taps. No run has finished
+detailed routing yet, so DRC counts are not available.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +73,21 @@ and DRC counts are not available.
      - -124,048
      - +11.2
      - ``r06_buffers_kept.rst``
+   * - r07a
+     - commit ``c05d6a8``, flow of ``de512ae``
+     - placement
+     - 67,889 (synthesis)
+     -
+     - -167.4
+     - -25,343
+     -
+     - commit message of ``c05d6a8``
+   * - r07
+     - RTL of ``c05d6a8``, flow of ``42e6bd8``
+     - tree, hold repair, global route (overflow 0); stopped in detailed route
+     - 73,760
+     - 55.2%
+     - -15.3 (SS and FF, after hold repair)
+     - -101
+     - +14.4 (SS and FF)
+     - ``r07_first_route.rst``

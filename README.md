@@ -8,32 +8,36 @@ The picture shows the placed design of commit `1b95620` (run r05): macros in ora
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement with stitched scan chains and a trial clock tree. Routing, GDS and the full `signoff run` are the next step. Setup timing after placement misses by 255.9 ps in `func` and `capture`, in the gain update behind the used-sample floor compare, the accumulator rows behind the core reset's fan-out, the performance counters and three solver stages (see `runs/r06_buffers_kept.rst`). Run r06 is the RTL of commit `a4ce079` with the flow of commit `39feaae`.
+The design is **not signed off**, and no full `signoff run` has been made yet. The flow now builds the clock trees, repairs setup and hold, and routes globally without overflow. The first routed run (r07) stopped in detailed routing on the pins of observation bank 4 and the tap table, where placement had packed cells against the macros' pin edges (see `runs/r07_first_route.rst`). The pin channels are now kept free of cells, and run r08 with that floorplan is described in `runs/`. GDS, the post-route checks and the sign-off in all three modes at SS and FF are open.
+
+The figures below come from run r07 (RTL of commit `c05d6a8`, flow of commit `42e6bd8`) unless the row says otherwise. Timing and clock figures after the tree use placement parasitics and are estimates. Figures that rest on the SRAM macros' typical-only Liberty (every timing figure) are estimates too.
 
 | Target | Limit | Measured | From |
 | --- | --- | --- | --- |
-| Alignment, first read of pass 1 to last beat | 38,000 cycles | 37,463 cycles | bench `test=workload`, commit `a4ce079` |
-| Longest pass | 4,200 cycles | 4,116 cycles | bench `test=workload`, commit `a4ce079` |
-| Bench runs passing | 12 of 12 | 12 of 12, 51 s | `signoff run --only bench`, commit `a4ce079` |
-| RTL lines and branches covered by the bench | 90% each | 98.3% and 96.1% | `signoff run --only coverage`, commit `94846da` |
-| Mutants caught, all modules | 26 of 30 | 23 of 30 (open) | `signoff run --only mutants`, commit `a4ce079` |
-| Mutants caught, control logic | 14 of 20 | met | same run |
+| Alignment, first read of pass 1 to last beat | 38,000 cycles | 37,494 cycles | bench `test=workload`, commit `c05d6a8` |
+| Longest pass | 4,200 cycles | 4,119 cycles | bench `test=workload`, commit `c05d6a8` |
+| Bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only bench`, commit `c05d6a8` |
+| RTL lines and branches covered | 90% each | 98.6% and 97.3% (main bench alone) | `signoff run --only coverage`, commit `c05d6a8` |
+| Mutants caught, all modules | 26 of 30 | 28 of 30 | `signoff run --only mutants`, commit `c05d6a8` |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | same run |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the placed database | `signoff run --only gatesim,equiv,rtl,structure,crossings -D final=3_place`, commit `c05d6a8` |
 | OCC pulses, no truncated pulse | exact count | exact, 0 runts | `tests/occ/run.sh`, commit `a4ce079` |
-| Planned size | about 50,000 cells | 67,221 placed cells | run r06 |
-| Starting utilization | 54% | 53.95% | run r06 |
-| Setup, func, SS, placed | 0 ps | -255.9 ps (open) | run r06 |
-| Setup, capture, SS, placed | 0 ps | -255.9 ps (open) | run r06 |
-| Setup, shift, SS, placed | 0 ps | +200.1 ps | run r06 |
-| Hold, SS, placed | 0 ps | +11.2 ps | run r06 |
-| Core insertion delay, trial tree | 350 ps | 397.9 ps (open) | run r06 |
-| Core skew, trial tree | 80 ps | 88.1 ps (open) | run r06 |
-| tx insertion delay, trial tree | 350 ps | 252.3 ps | run r06 |
-| tx skew, trial tree | 80 ps | 28.9 ps | run r06 |
-| SLVT share | 32% of cells | 9.0% | run r06 |
-| Scan chains | 16, core within 10% | core 12 x 501 or 502, cfg 334 and 335, tx 606, orx 350 | run r06 |
-| Core to cfg skew, idle power ratio, static IR drop, DRC, LVS | see the specification | not yet run | |
-
-Figures that rest on the SRAM macros' typical-only Liberty (the transmit read path, every timing figure above) are estimates.
+| Planned size | about 50,000 cells | 67,889 after synthesis, 73,760 after the tree and repair | r07 |
+| Starting utilization | 54% | 53.96% | r07, `scripts/area_report.tcl` |
+| Setup, func, SS, placed | -45 ps | -167.4 ps (open) | r07a |
+| Setup after the tree and repair, SS and FF | 0 ps | -15.3 ps, 9 endpoints (open) | r07, `flow/hold.tcl` |
+| Hold after repair, SS and FF | 0 ps | +14.4 ps | r07 |
+| Global route overflow | 0 | 0 | r07 |
+| Core insertion delay | 350 ps | 398.8 ps (open) | r07, `scripts/clock_skew.tcl` |
+| Core skew | 80 ps | 94.7 ps (open) | r07 |
+| tx insertion delay and skew | 350 ps, 80 ps | 242.8 ps, 18.5 ps | r07 |
+| Core to cfg skew at the crossings | 80 ps | 48.8 ps | r07 |
+| SLVT share | 32% of cells | 11.3% | r07 |
+| Scan chains | 16, core within 10% | core 12 x 528 or 529, cfg 2 x 336, tx 606, orx 350 | r07 |
+| Scan shift, every chain | pattern returned | all 16 at their lengths | `tests/scan/run.sh` on the r06 netlist |
+| Four-state reset, control outputs | none unknown | none unknown (RTL and r06 netlist) | `tests/reset/run.sh` |
+| Idle standard-cell power | 15% of full load | 3.0% (placement parasitics) | `tests/power/run.sh` on the r06 netlist |
+| Static IR drop, DRC, LVS, antenna, routed timing in three modes at SS and FF | see the specification | not yet run | |
 
 Open items are listed in `signoff/pending`, each with its reason. The run table and the record of each run that decided something are in `runs/`.
 
@@ -44,11 +48,11 @@ Open items are listed in `signoff/pending`, each with its reason. The run table 
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation model of the tap-table macro, which the kit ships without one |
 | `model/` | bit-exact Python reference model |
-| `tb/` | self-checking top-level testbench |
-| `tests/` | generated bench cases (`tests/gen_cases.py`), unit tests, the OCC simulation |
+| `tb/` | self-checking top-level testbench and a test-mode bench for the OCC windows |
+| `tests/` | generated bench cases (`tests/gen_cases.py`), unit tests, the OCC, reset, scan shift and idle power simulations |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
-| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, trial clock tree, reports |
-| `scripts/` | the floorplan and scan check, and the layout picture |
+| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock trees, hold repair, route, finish, GDS, reports |
+| `scripts/` | the floorplan and scan check, clock skew and insertion, utilization and SLVT share, the layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
@@ -63,4 +67,4 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching and detailed placement, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run of `.ci/run` took 7 min 49 s on 15 cores at commit `39feaae`.
 
-Other targets: `make synth`, `floorplan`, `grid`, `place`, `cts_trial`, `reports`, `picture`, `check_damaged` (shows that the check rejects a damaged database). Unit tests: `tests/unit/*/run.sh`, `tests/occ/run.sh`, `python3 -m model.selftest`, `python3 tests/gen_cases.py --check`.
+Other targets: `make synth`, `floorplan`, `grid`, `place`, `cts` (trees, setup repair at SS, hold repair at SS and FF), `route`, `finish`, `gds`, `reports`, `picture`, `check_damaged` (shows that the check rejects a damaged database), `clock_area` and `check_clock_damaged` (the clock and area scripts and their rejection of bad input), `own_checks` (clock and area scripts, reset, scan shift and idle power simulations on the final netlist) and `signoff`, which builds everything from a clean checkout to GDS and runs `signoff run signoff/heron_orx.toml` and `own_checks`. Unit tests: `tests/unit/*/run.sh`, `tests/occ/run.sh`, `python3 -m model.selftest`, `python3 tests/gen_cases.py --check`.
