@@ -91,3 +91,12 @@ detailed routing yet, so DRC counts are not available.
      - -101
      - +14.4 (SS and FF)
      - ``r07_first_route.rst``
+   * - r08
+     - RTL of ``c05d6a8``, flow of ``ce2320c``
+     - tree, hold repair, global route (overflow 0); stopped in detailed route
+     - 73,976
+     - 53.86% (start)
+     - -50.9 (SS and FF, after hold repair)
+     - -302
+     - +11.4 (SS and FF)
+     - ``r08_pin_channels.rst``

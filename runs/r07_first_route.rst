@@ -55,6 +55,9 @@ placement, each stopped by the legalizer:
   blockages (DPL-0004), since it takes those rows out of its grid. They are
   removed in the floorplan (``9898ea5``), and run r08 starts from there.
 
+Run r08 then stopped the same way with the channels empty, so the crowding
+read above was not the cause (see its record).
+
 The antenna check on the global route (ten minutes, and ASAP7 states no
 antenna rules) was dropped from the route stage at the same time.
 

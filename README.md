@@ -4,13 +4,13 @@ Heron-ORX aligns the undersampled observation path of a 5G massive-MIMO transmit
 
 ![Placed layout](doc/layout_placed.png)
 
-The picture shows the placed design of commit `1b95620` (run r05): macros in orange, standard-cell density in blue (dark above 60% of a 4 um tile). The eight transmit banks sit in mirrored pairs along the north edge, the tap table in the north-east corner and the eight observation banks along the south-west edge.
+The picture shows the placed design of commit `ce2320c` (run r08): macros in orange, standard-cell density in blue (dark above 60% of a 4 um tile). The eight transmit banks sit in mirrored pairs along the north edge, the tap table in the north-east corner and the eight observation banks along the south-west edge. The observation channels and a strip before the tap table are kept free of cells, and global placement keeps out of the transmit channels.
 
 ## Status
 
-The design is **not signed off**, and no full `signoff run` has been made yet. The flow now builds the clock trees, repairs setup and hold, and routes globally without overflow. The first routed run (r07) stopped in detailed routing on the pins of observation bank 4 and the tap table, where placement had packed cells against the macros' pin edges (see `runs/r07_first_route.rst`). The pin channels are now kept free of cells, and run r08 with that floorplan is described in `runs/`. GDS, the post-route checks and the sign-off in all three modes at SS and FF are open.
+The design is **not signed off**, and no full `signoff run` has been made yet. The flow builds the clock trees, repairs setup and hold, and routes globally without overflow. Both routed runs (r07 and r08) stopped in the first pass of detailed routing with DRT-0255 on the pins of observation banks 0 and 4 and of the tap table. Keeping the pin channels free of cells (r08) did not cure it. The pins of the failing banks have an M5 track over them and no M3 track, and placing the banks on the track grid is the next step (see `runs/r08_pin_channels.rst`). GDS, the post-route checks and the sign-off in all three modes at SS and FF are open.
 
-The figures below come from run r07 (RTL of commit `c05d6a8`, flow of commit `42e6bd8`) unless the row says otherwise. Timing and clock figures after the tree use placement parasitics and are estimates. Figures that rest on the SRAM macros' typical-only Liberty (every timing figure) are estimates too.
+The figures below come from run r07 (RTL of commit `c05d6a8`, flow of commit `42e6bd8`) unless the row says otherwise. Timing and clock figures after the tree use placement parasitics and are estimates. Figures that rest on the SRAM macros' typical-only Liberty (every timing figure) are estimates too. Run r08, with the committed floorplan, read worse clock figures (core insertion 407.4 ps and skew 116.5 ps, tx 337.7 ps and 67.4 ps, core to cfg skew 77.0 ps) and setup of -50.9 ps after hold repair, because the blocked channels push the bank logic further out.
 
 | Target | Limit | Measured | From |
 | --- | --- | --- | --- |
@@ -65,6 +65,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching and detailed placement, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run of `.ci/run` took 7 min 49 s on 15 cores at commit `39feaae`.
+It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching and detailed placement, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run of `.ci/run` took 7 min 28 s on 15 cores at commit `ce2320c`, and 10 min 46 s at commit `42e6bd8` beside a routing run.
 
 Other targets: `make synth`, `floorplan`, `grid`, `place`, `cts` (trees, setup repair at SS, hold repair at SS and FF), `route`, `finish`, `gds`, `reports`, `picture`, `check_damaged` (shows that the check rejects a damaged database), `clock_area` and `check_clock_damaged` (the clock and area scripts and their rejection of bad input), `own_checks` (clock and area scripts, reset, scan shift and idle power simulations on the final netlist) and `signoff`, which builds everything from a clean checkout to GDS and runs `signoff run signoff/heron_orx.toml` and `own_checks`. Unit tests: `tests/unit/*/run.sh`, `tests/occ/run.sh`, `python3 -m model.selftest`, `python3 tests/gen_cases.py --check`.
