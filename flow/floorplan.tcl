@@ -35,15 +35,74 @@ foreach inst [$block getInsts] {
 
 # Outline, macros and taps. The taps depend on the outline, so the first
 # pass only measures them.
+# A macro's signal pins are 24 nm squares on M4. The router reaches them
+# only on an M4 track, and from M3 only where an M3 track crosses the pin.
+# In runs r07 and r08 the observation banks' pins lay midway between M4
+# tracks and the tap table's 12 nm off them, and detailed routing failed
+# on exactly those pins (DRT-0255). So each macro is moved by less than one
+# track pitch in y until its pins sit on M4 tracks, and by one site in x
+# where that brings an M3 track nearer to the pins' centres.
+proc track_pattern {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$axis eq "x"} {
+        return [$grid getGridPatternX 0]
+    }
+    return [$grid getGridPatternY 0]
+}
+
+proc track_offset {value layer axis} {
+    lassign [track_pattern $layer $axis] origin count step
+    set offset [expr {($value - $origin) % $step}]
+    if {$offset > $step / 2} {
+        set offset [expr {$offset - $step}]
+    }
+    return $offset
+}
+
+proc pin_centre {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set box [$iterm getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    flow_fail "macro [$inst getName] has no signal pin"
+}
+
+proc place_on_tracks {inst orient left y} {
+    global site_width core_x core_y core_width core_height
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $left $y
+    lassign [pin_centre $inst] pin_x pin_y
+    set dy [expr {-[track_offset $pin_y M4 y]}]
+    set top [expr {$y + $dy + [[$inst getMaster] getHeight]}]
+    set step [lindex [track_pattern M4 y] 2]
+    if {$top > $core_y + $core_height} {
+        set dy [expr {$dy - $step}]
+    } elseif {$y + $dy < $core_y} {
+        set dy [expr {$dy + $step}]
+    }
+    set dx 0
+    set right [expr {$left + $site_width + [[$inst getMaster] getWidth]}]
+    if {abs([track_offset [expr {$pin_x + $site_width}] M3 x]) < abs([track_offset $pin_x M3 x]) && $right <= $core_x + $core_width} {
+        set dx $site_width
+    }
+    $inst setLocation [expr {$left + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus FIRM
+    return [expr {$left + $dx + [[$inst getMaster] getWidth]}]
+}
+
+# Banks in a row from planned left edges, each starting no further left
+# than the previous bank's right edge
 proc place_banks {masters orientations x y} {
+    global site_width core_x
     set index 0
+    set right 0
     foreach inst $masters {
         set orient [lindex $orientations [expr {$index % 2}]]
-        set left [lindex $x $index]
-        $inst setPlacementStatus PLACED
-        $inst setOrient $orient
-        $inst setLocation $left $y
-        $inst setPlacementStatus FIRM
+        set left [expr {max([lindex $x $index], [snap $right $site_width $core_x])}]
+        set right [place_on_tracks $inst $orient $left $y]
         incr index
     }
 }
@@ -85,6 +144,7 @@ proc build_outline {tap_area} {
         -die_area [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
         -core_area [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
                         [expr {double($margin_x + $core_width) / $dbu}] [expr {double($margin_y + $core_height) / $dbu}]]
+    source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
     set core_top [expr {$core_y + $core_height}]
     set core_right [expr {$core_x + $core_width}]
 
@@ -118,17 +178,13 @@ proc build_outline {tap_area} {
     set table_master [$table getMaster]
     set table_x [snap_down [expr {$core_right - [$table_master getWidth]}] $site_width $core_x]
     set table_y [snap_down [expr {$core_top - [$table_master getHeight]}] $row_height $core_y]
-    $table setPlacementStatus PLACED
-    $table setOrient R0
-    $table setLocation $table_x $table_y
-    $table setPlacementStatus FIRM
+    place_on_tracks $table R0 $table_x $table_y
 
     # Observation banks in one row of facing pairs in the south-west corner
     set obs_width [[[lindex $obs_banks 0] getMaster] getWidth]
     set channel [expr {round($obs_pair_channel * $dbu)}]
     place_banks $obs_banks {MY R0} [pair_positions $core_x $obs_width $channel 8] $core_y
 
-    source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
     tapcell -distance $tap_distance \
         -tapcell_master TAPCELL_ASAP7_75t_$flop_vt_tag \
         -endcap_master TAPCELL_ASAP7_75t_$flop_vt_tag \
@@ -158,26 +214,25 @@ flow_write_report floorplan.txt [format "core %.2f x %.2f um\ncell area after sc
 # channel and more against the tap table's 530 pins, and the router could
 # not reach those pins (DRT-0255). The channels stay free of cells, and so
 # does a strip in front of the tap table.
-proc block_region {x1 y1 x2 y2 args} {
+proc block_region {x1 y1 x2 y2} {
     global dbu
     create_blockage -region [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-        [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] {*}$args
+        [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
 
-# The tx channels are soft, because the legalizer must still find room near
-# the middle of the 84 um banks for the repair buffers over them.
-foreach {cell kind} {fakeram_256x128 -soft fakeram7_256x32 {}} {
-    set banks {}
-    foreach inst [flow_macros] {
-        if {[[$inst getMaster] getName] eq $cell} {
-            lappend banks $inst
-        }
+# The tx channels stay open. With them blocked (run r08) the tx tree's
+# insertion rose from 243 to 338 ps, and the tx banks' pins, which lie on
+# the tracks, routed either way.
+set banks {}
+foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        lappend banks $inst
     }
-    foreach {left right} $banks {
-        set a [$left getBBox]
-        set b [$right getBBox]
-        block_region [$a xMax] [$a yMin] [$b xMin] [$a yMax] {*}$kind
-    }
+}
+foreach {left right} $banks {
+    set a [$left getBBox]
+    set b [$right getBBox]
+    block_region [$a xMax] [$a yMin] [$b xMin] [$a yMax]
 }
 foreach inst [flow_macros] {
     if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {

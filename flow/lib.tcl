@@ -122,6 +122,11 @@ proc flow_check_macros {} {
     set site_width [$site getWidth]
     set row_height [$site getHeight]
     set macros [flow_macros]
+    set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    if {$m4_grid eq "NULL"} {
+        flow_fail "no M4 track grid"
+    }
+    lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
     set errors 0
     foreach inst $macros {
         set box [$inst getBBox]
@@ -134,8 +139,23 @@ proc flow_check_macros {} {
             puts "macro $name lies outside the core"
             incr errors
         }
-        if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
-            puts "macro $name is off the placement grid"
+        if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+            puts "macro $name is off the site grid"
+            incr errors
+        }
+        set off_track 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {($centre - $m4_origin) % $m4_step != 0} {
+                incr off_track
+            }
+        }
+        if {$off_track > 0} {
+            puts "macro $name has $off_track signal pins off the M4 tracks"
             incr errors
         }
     }
