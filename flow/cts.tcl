@@ -50,14 +50,66 @@ foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {[string match ICG* $cell]} {
         lappend roots [[[$inst findITerm GCLK] getNet] getName]
-    } elseif {[string match AO22* $cell] && [regexp {^u_(orx|cfg)_root\.} [$inst getName]]} {
+    } elseif {[string match AO22* $cell] && [regexp {^u_(orx|cfg)_root\.} [$inst getName] -> domain]} {
         lappend roots [[[$inst findITerm Y] getNet] getName]
+        set root_net($domain) [[$inst findITerm Y] getNet]
     }
 }
 if {[llength $roots] != 4} {
     flow_fail "expected four tree roots, found [llength $roots]: $roots"
 }
+
+# orx root split
+# The placer puts the orx capture control near the sequencer in the east
+# and the port registers and FIFO at the west edge. The tree builder then
+# clones the root mux for the second group of sinks and builds no tree under
+# the clone, since it is not in the list (run r09: 307 flops on one net,
+# 857 ps of slew). So each half of the die gets its own root buffer here.
+proc split_root {net} {
+    global block cts_root_buffer
+    set location [[[$net getFirstOutput] getInst] getLocation]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set groups {west {} east {}}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set side [expr {[lindex [[$iterm getInst] getLocation] 0] < $middle ? "west" : "east"}]
+        dict lappend groups $side $iterm
+    }
+    set nets {}
+    dict for {side iterms} $groups {
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        set name "[$net getName]_$side"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] "${name}_buffer"]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        lappend nets $name
+    }
+    return $nets
+}
+set orx_root [lsearch -exact $roots [$root_net(orx) getName]]
+set roots [lreplace $roots $orx_root $orx_root {*}[split_root $root_net(orx)]]
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -clk_nets $roots
+
+# Any other clone of a root would be left without a tree
+foreach net [$block getNets] {
+    if {[string match clonenet* [$net getName]]} {
+        flow_fail "the tree builder cloned a root driver onto [$net getName], which has no tree"
+    }
+}
 
 # A leaf buffer drives flop clock pins behind a root gate
 proc behind_gate {net} {
