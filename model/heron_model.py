@@ -79,6 +79,10 @@ def norm_shift(values: Sequence[int], bits: int) -> int:
     return shift
 
 
+def phase_of(delay: int) -> int:
+    return (delay + 512) >> 10
+
+
 def shift_saturate(value: int, shift: int) -> int:
     if shift < 0:
         return value >> -shift
@@ -91,6 +95,7 @@ def shift_saturate(value: int, shift: int) -> int:
 class SolveResult:
     delay_valid: int
     delay_new: int
+    phase_settled: int
     gain_new_i: int
     gain_new_q: int
     converged: int
@@ -100,7 +105,7 @@ class SolveResult:
 
 def solve(sums: Sequence[int], used_count: int, delay_used: int,
           gain_used_i: int, gain_used_q: int, gain_threshold: int,
-          used_floor: int, pivot_floor: int,
+          used_floor: int, pivot_floor: int, delay_before: int | None = None,
           trace: dict[str, int] | None = None) -> SolveResult:
     if len(sums) != 9:
         raise ValueError("solve needs the nine sums")
@@ -113,12 +118,14 @@ def solve(sums: Sequence[int], used_count: int, delay_used: int,
     check_unsigned(gain_threshold, 18)
     check_unsigned(used_floor, 12)
     check_unsigned(pivot_floor, 32)
+    if delay_before is not None:
+        check(delay_before, 32)
     if trace is None:
         trace = {}
 
     def refuse(code: int) -> SolveResult:
         trace["error_code"] = code
-        return SolveResult(0, delay_used, gain_used_i, gain_used_q, 0, 1, code)
+        return SolveResult(0, delay_used, 0, gain_used_i, gain_used_q, 0, 1, code)
 
     # 1 used-sample floor
     if used_count < used_floor:
@@ -173,12 +180,16 @@ def solve(sums: Sequence[int], used_count: int, delay_used: int,
     gain_new_q = div(check((ryi << 16) - mul(coupling_q, step), 64), rr, 18)
     trace.update(g0i=gain_0_i, g0q=gain_0_q, A13=coupling_i, A23=coupling_q)
 
-    # 15 convergence
-    same_phase = (delay_new + 512) >> 10 == (delay_used + 512) >> 10
+    # 15 convergence, also on a phase that alternates between two neighbours
+    phase_new = phase_of(delay_new)
+    phase_used = phase_of(delay_used)
+    alternating = (delay_before is not None and abs(phase_new - phase_used) == 1
+                   and phase_new == phase_of(delay_before))
+    settled = phase_new == phase_used or alternating
     small_step = (abs(gain_new_i - gain_used_i) < gain_threshold
                   and abs(gain_new_q - gain_used_q) < gain_threshold)
-    converged = int(same_phase and small_step)
-    return SolveResult(1, delay_new, gain_new_i, gain_new_q, converged, 0, 0)
+    converged = int(settled and small_step)
+    return SolveResult(1, delay_new, int(settled), gain_new_i, gain_new_q, converged, 0, 0)
 
 
 # Samples and tap words
@@ -209,10 +220,6 @@ def unpack_taps(word: int, taps: int) -> tuple[list[int], list[int]]:
 # Fold
 
 FoldSample = tuple[int, int, int, int]
-
-
-def phase_of(delay: int) -> int:
-    return (delay + 512) >> 10
 
 
 def fold(tx: Sequence[int], tap_words: Sequence[int], phase: int,
@@ -384,8 +391,9 @@ def align(captured: Capture, tap_words: Sequence[int], delay_init: int, config: 
         phase = phase_of(delay)
         folded = fold(captured.tx, tap_words, phase, taps)
         totals, used_count = sums(folded, captured.obs)
+        delay_before = passes[-1].phase << 10 if passes else None
         result = solve(totals, used_count, phase << 10, gain_i, gain_q,
-                       gain_threshold, used_floor, pivot_floor)
+                       gain_threshold, used_floor, pivot_floor, delay_before)
         passes.append(PassRecord(phase, used_count, totals, result))
         if result.solve_error:
             after.append((delay_register, gain_i, gain_q))

@@ -9,13 +9,13 @@ import random
 import sys
 from typing import Sequence
 
-from .heron_model import SUM_NAMES, saturate, solve, to_unsigned
+from .heron_model import SUM_NAMES, phase_of, saturate, solve, to_unsigned
 
 INPUTS = [(f"sum_{name}", 48) for name in SUM_NAMES] + [
     ("used_count", 12), ("delay_used", 32), ("gain_used_i", 18), ("gain_used_q", 18),
-    ("gain_threshold", 18), ("used_floor", 12), ("pivot_floor", 32)]
+    ("gain_threshold", 18), ("used_floor", 12), ("pivot_floor", 32), ("first_solve", 1)]
 OUTPUTS = [("delay_valid", 1), ("delay_new", 32), ("gain_new_i", 18), ("gain_new_q", 18),
-           ("converged", 1), ("solve_error", 1), ("error_code", 2)]
+           ("converged", 1), ("solve_error", 1), ("error_code", 2), ("phase_settled", 1)]
 
 
 def channel_sums(rng: random.Random, used: int, amplitude: float, gain: complex,
@@ -63,11 +63,24 @@ def realistic(rng: random.Random, settled: bool = False) -> dict[str, int | list
 def run(case: dict) -> dict:
     result = solve(case["sums"], case["used_count"], case["delay_used"],
                    case["gain_used_i"], case["gain_used_q"], case["gain_threshold"],
-                   case["used_floor"], case["pivot_floor"])
+                   case["used_floor"], case["pivot_floor"], case.get("delay_before"))
     return {"delay_valid": result.delay_valid, "delay_new": result.delay_new,
             "gain_new_i": result.gain_new_i, "gain_new_q": result.gain_new_q,
             "converged": result.converged, "solve_error": result.solve_error,
-            "error_code": result.error_code}
+            "error_code": result.error_code, "phase_settled": result.phase_settled}
+
+
+# The solver keeps the delay of the solve before as its history, so each
+# line sees the delay_used of the line above unless it starts an alignment.
+def chain(cases: list[dict], rng: random.Random) -> None:
+    previous = None
+    for case in cases:
+        if "first_solve" not in case:
+            case["first_solve"] = rng.randrange(2)
+        if previous is None:
+            case["first_solve"] = 1
+        case["delay_before"] = None if case["first_solve"] else previous
+        previous = case["delay_used"]
 
 
 def edge_cases(rng: random.Random) -> list[dict]:
@@ -91,7 +104,7 @@ def edge_cases(rng: random.Random) -> list[dict]:
     for floor in (0, (1 << 27) - 1, 1 << 27, (1 << 32) - 1):
         cases.append(variant(pivot_floor=floor))
     trace: dict[str, int] = {}
-    solve(base["sums"], base["used_count"], base["delay_used"], 0, 0, 64, 0, 1, trace)
+    solve(base["sums"], base["used_count"], base["delay_used"], 0, 0, 64, 0, 1, trace=trace)
     if "Dt" in trace:
         rr = base["sums"][0] >> trace["s"]
         for floor in (trace["Dt"] // rr, trace["Dt"] // rr + 1):
@@ -141,6 +154,41 @@ def edge_cases(rng: random.Random) -> list[dict]:
     return cases
 
 
+# Pairs in which the new phase is one step from the used one. The line in
+# front sets the history, and the variants move it off the new phase, two
+# steps away, or drop it, and push a gain step to the threshold.
+def alternation_cases(rng: random.Random, count: int) -> list[dict]:
+    cases = []
+    while len(cases) < count:
+        case = realistic(rng, settled=True)
+        gain = cmath.rect(rng.uniform(0.05, 1.9), rng.uniform(-math.pi, math.pi))
+        step = rng.choice([-1, 1]) * rng.uniform(0.006, 0.026)
+        case["sums"] = [value * 16 for value in
+                        channel_sums(rng, 128, rng.choice([300.0, 3000.0]), gain, step, 1.0, 0.1)]
+        case["used_count"] = 2048
+        case["used_floor"] = 1024
+        case["pivot_floor"] = 1
+        case["gain_threshold"] = 64
+        probe = run(dict(case, gain_used_i=0, gain_used_q=0))
+        if not probe["delay_valid"]:
+            continue
+        moved = phase_of(probe["delay_new"]) - phase_of(case["delay_used"])
+        if abs(moved) != 1:
+            continue
+        target = phase_of(probe["delay_new"])
+        variant = rng.choice(["match", "match", "match", "far", "off", "first", "gain"])
+        before = {"match": target, "far": target + 2 * moved, "off": target - moved,
+                  "first": target, "gain": target}[variant]
+        leader = realistic(rng)
+        leader["delay_used"] = before << 10
+        case["first_solve"] = 1 if variant == "first" else 0
+        delta = rng.choice([63, 64, -64, 65]) if variant == "gain" else rng.randrange(-40, 41)
+        case["gain_used_i"] = saturate(probe["gain_new_i"] + delta, 18)
+        case["gain_used_q"] = saturate(probe["gain_new_q"] - rng.randrange(-40, 41), 18)
+        cases += [leader, case]
+    return cases
+
+
 def garbage(rng: random.Random) -> dict:
     sums = [rng.randrange(-(1 << 47), 1 << 47) >> rng.randrange(0, 47) for _ in range(9)]
     if rng.random() < 0.7:
@@ -164,7 +212,7 @@ def format_line(case: dict, outputs: dict) -> str:
 
 def build_cases(count: int, seed: int) -> list[dict]:
     rng = random.Random(seed)
-    cases = edge_cases(rng)
+    cases = edge_cases(rng) + alternation_cases(rng, min(200, count // 10))
     while len(cases) < count:
         if rng.random() < 0.2:
             cases.append(garbage(rng))
@@ -178,6 +226,7 @@ def build_cases(count: int, seed: int) -> list[dict]:
                 case["gain_used_q"] = saturate(result["gain_new_q"] + rng.randrange(-80, 81), 18)
                 case["gain_threshold"] = 64
         cases.append(case)
+    chain(cases, rng)
     return cases
 
 
@@ -207,7 +256,7 @@ def main(argv: Sequence[str] | None = None) -> int:
         trace: dict[str, int] = {}
         solve(case["sums"], case["used_count"], case["delay_used"], case["gain_used_i"],
               case["gain_used_q"], case["gain_threshold"], case["used_floor"],
-              case["pivot_floor"], trace)
+              case["pivot_floor"], case["delay_before"], trace)
         for name, value in trace.items():
             print(f"{name:>10} {value:>22} {to_unsigned(value, 64):016x}")
     print(f"{sum(tally.values())} cases: {tally[0]} accepted, "

@@ -84,6 +84,7 @@ module align_sequencer (
   output logic [31:0]  pivot_floor,
   input  logic         delay_valid,
   input  logic [31:0]  delay_new,
+  input  logic         phase_settled,
   input  logic         solve_done,
   input  logic [17:0]  gain_new_i,
   input  logic [17:0]  gain_new_q,
@@ -418,13 +419,13 @@ module align_sequencer (
           end
         end
 
-        // The next pass needs only the delay. Without FORCE_ALL an unchanged
+        // The next pass needs only the delay. Without FORCE_ALL a settled
         // phase may mean convergence, so that case waits for the gain.
         FIT_SOLVE: begin
           if (solve_failed) begin
             state_q <= STOP;
           end else if (delay_valid) begin
-            if (more_passes && (force_all_q || new_phase != pass_phase_q)) begin
+            if (more_passes && (force_all_q || !phase_settled)) begin
               pass_start_q <= 1'b1;
               pass_output_q <= 1'b0;
               pass_count_q <= pass_count_q + 4'd1;
@@ -516,7 +517,7 @@ module align_sequencer (
       FIT_SOLVE: begin
         if (!solve_failed && delay_valid) begin
           delay_q <= delay_new;
-          if (more_passes && (force_all_q || new_phase != pass_phase_q)) begin
+          if (more_passes && (force_all_q || !phase_settled)) begin
             pass_phase_q <= new_phase;
           end
         end

@@ -115,6 +115,7 @@ module heron_orx #(
   logic [11:0] used_floor;
   logic [31:0] pivot_floor;
   logic        delay_valid;
+  logic        phase_settled;
   logic [31:0] delay_new;
   logic        solve_done;
   logic [17:0] gain_new_i;
@@ -312,6 +313,7 @@ module heron_orx #(
     .clk           (clk_core),
     .rst_n         (core_reset_n),
     .solve_start   (solve_start),
+    .first_solve   (result_iterations == 4'd1),
     .sum_rr        (sum_rr),
     .sum_pp        (sum_pp),
     .sum_rp_re     (sum_rp_re),
@@ -329,6 +331,7 @@ module heron_orx #(
     .used_floor    (used_floor),
     .pivot_floor   (pivot_floor),
     .delay_valid   (delay_valid),
+    .phase_settled (phase_settled),
     .delay_new     (delay_new),
     .solve_done    (solve_done),
     .gain_new_i    (gain_new_i),
@@ -404,6 +407,7 @@ module heron_orx #(
     .used_floor           (used_floor),
     .pivot_floor          (pivot_floor),
     .delay_valid          (delay_valid),
+    .phase_settled        (phase_settled),
     .delay_new            (delay_new),
     .solve_done           (solve_done),
     .gain_new_i           (gain_new_i),

@@ -4,10 +4,13 @@
 // unit, so every result lands on a known cycle. delay_valid comes 48 cycles
 // after solve_start and solve_done 75 cycles after it. A refused solve ends
 // after 2 cycles (too few samples) or 14 cycles (pivot under the floor).
+// The phase of the solve before is kept, so that a phase flipping between
+// two neighbours counts as settled.
 module solver (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               solve_start,
+  input  logic               first_solve,
   input  logic signed [47:0] sum_rr,
   input  logic signed [47:0] sum_pp,
   input  logic signed [47:0] sum_rp_re,
@@ -26,6 +29,7 @@ module solver (
   input  logic [31:0]        pivot_floor,
   output logic               delay_valid,
   output logic signed [31:0] delay_new,
+  output logic               phase_settled,
   output logic               solve_done,
   output logic signed [17:0] gain_new_i,
   output logic signed [17:0] gain_new_q,
@@ -155,7 +159,7 @@ module solver (
   logic signed [19:0] gain0_q_q;
   logic signed [31:0] coupling_i_q;
   logic signed [31:0] coupling_q_q;
-  logic               same_phase_q;
+  logic               settled_q;
   logic               close_i_q;
 
   // Helpers
@@ -748,6 +752,7 @@ module solver (
   // ((d >>> 9) + 1) >>> 1
   logic [23:0] phase_new;
   logic [23:0] phase_used;
+  logic [22:0] phase_used_q;
 
   solver_increment #(
     .WIDTH(24)
@@ -762,6 +767,37 @@ module solver (
     .value({delay_used_q[31], delay_used_q[31:9]}),
     .sum(phase_used)
   );
+
+  // Phase history. delay_used_q still holds the solve before when the next
+  // one is accepted, so its phase becomes the phase before.
+  logic [22:0] phase_before_q;
+  logic        before_valid_q;
+  logic [22:0] phase_step_q;
+  logic [22:0] phase_step;
+  logic        unused_step_carry;
+  logic        neighbour_q;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      phase_before_q <= phase_used[23:1];
+      before_valid_q <= !first_solve;
+    end
+  end
+
+  solver_adder #(
+    .WIDTH(23)
+  ) u_phase_step (
+    .a(phase_before_q),
+    .b(~phase_used_q),
+    .carry_in(1'b1),
+    .sum(phase_step),
+    .carry_out(unused_step_carry)
+  );
+
+  // A new phase is settled when it equals the used one, or when it is one
+  // step away and back on the phase before.
+  assign phase_settled = (phase_new[23:1] == phase_used_q)
+                      || (neighbour_q && phase_new[23:1] == phase_before_q);
 
   // Gain step against the threshold. |g - p| < t is tested as
   // p - t < g < p + t, with both bounds formed ahead of the quotient.
@@ -907,7 +943,7 @@ module solver (
           7'd74: begin
             running_q <= 1'b0;
             solve_done <= 1'b1;
-            converged <= same_phase_q && close_i_q && gain_close;
+            converged <= settled_q && close_i_q && gain_close;
             solve_error <= 1'b0;
             error_code <= 2'd0;
           end
@@ -985,6 +1021,7 @@ module solver (
     if (running_q) begin
       case (cycle_q)
         7'd1: begin
+          phase_used_q <= phase_used[23:1];
           rr_q <= 48'(28'(rr_q >>> sum_shift_q));
           pp_q <= 48'(28'(pp_q >>> sum_shift_q));
           rp_re_q <= 48'(28'(rp_re_q >>> sum_shift_q));
@@ -995,6 +1032,12 @@ module solver (
           py_im_q <= 48'(28'(py_im_q >>> sum_shift_q));
           bound_high_q <= gain_bound_high;
           bound_low_q <= gain_bound_low;
+        end
+        7'd2: begin
+          phase_step_q <= phase_step;
+        end
+        7'd3: begin
+          neighbour_q <= before_valid_q && (phase_step_q == 23'd1 || phase_step_q == '1);
         end
         7'd9: begin
           energy_zero_q <= (wide_a_q == '0);
@@ -1033,7 +1076,7 @@ module solver (
           delay_sum_q <= delay_sum;
         end
         7'd48: begin
-          same_phase_q <= (phase_new[23:1] == phase_used[23:1]);
+          settled_q <= phase_settled;
         end
         7'd62: begin
           close_i_q <= gain_close;

@@ -8,6 +8,7 @@ module solver_tb;
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
   logic               solve_start = 1'b0;
+  logic               first_solve;
   logic signed [47:0] sums [0:8];
   logic [11:0]        used_count;
   logic signed [31:0] delay_used;
@@ -18,6 +19,7 @@ module solver_tb;
   logic [31:0]        pivot_floor;
   logic               delay_valid;
   logic signed [31:0] delay_new;
+  logic               phase_settled;
   logic               solve_done;
   logic signed [17:0] gain_new_i;
   logic signed [17:0] gain_new_q;
@@ -29,6 +31,7 @@ module solver_tb;
     .clk(clk),
     .rst_n(rst_n),
     .solve_start(solve_start),
+    .first_solve(first_solve),
     .sum_rr(sums[0]),
     .sum_pp(sums[1]),
     .sum_rp_re(sums[2]),
@@ -47,6 +50,7 @@ module solver_tb;
     .pivot_floor(pivot_floor),
     .delay_valid(delay_valid),
     .delay_new(delay_new),
+    .phase_settled(phase_settled),
     .solve_done(solve_done),
     .gain_new_i(gain_new_i),
     .gain_new_q(gain_new_q),
@@ -58,7 +62,7 @@ module solver_tb;
   always #1 clk = ~clk;
 
   // Vector fields in file order
-  localparam int FIELDS = 23;
+  localparam int FIELDS = 25;
 
   logic [63:0] field [0:FIELDS-1];
   int          cases = 0;
@@ -95,6 +99,7 @@ module solver_tb;
     gain_threshold = 18'($urandom);
     used_floor = 12'($urandom);
     pivot_floor = $urandom;
+    first_solve = 1'($urandom);
   endtask
 
   task automatic report(input string what, input longint got, input longint want);
@@ -109,6 +114,7 @@ module solver_tb;
     int delay_pulses;
     int delay_cycle;
     logic signed [31:0] delay_at_valid;
+    logic               settled_at_valid;
 
     for (int index = 0; index < 9; index++) begin
       sums[index] = 48'(field[index]);
@@ -120,6 +126,7 @@ module solver_tb;
     gain_threshold = 18'(field[13]);
     used_floor = 12'(field[14]);
     pivot_floor = 32'(field[15]);
+    first_solve = field[16][0];
     solve_start = 1'b1;
     @(negedge clk);
     solve_start = 1'b0;
@@ -130,6 +137,7 @@ module solver_tb;
     delay_pulses = 0;
     delay_cycle = 0;
     delay_at_valid = '0;
+    settled_at_valid = 1'b0;
     while (!solve_done && cycles < 2 * DONE_BUDGET) begin
       solve_start = ($urandom_range(15) == 0);
       @(negedge clk);
@@ -139,6 +147,7 @@ module solver_tb;
         delay_pulses++;
         delay_cycle = cycles;
         delay_at_valid = delay_new;
+        settled_at_valid = phase_settled;
       end
     end
 
@@ -149,22 +158,23 @@ module solver_tb;
     if (cycles > DONE_BUDGET) report("solve_done latency", cycles, DONE_BUDGET);
     if (cycles > worst_done) worst_done = cycles;
 
-    if (delay_pulses != int'(field[16])) report("delay_valid pulses", delay_pulses, field[16]);
+    if (delay_pulses != int'(field[17])) report("delay_valid pulses", delay_pulses, field[17]);
     if (delay_pulses == 1) begin
       if (delay_cycle > DELAY_BUDGET) report("delay_valid latency", delay_cycle, DELAY_BUDGET);
       if (delay_cycle >= cycles) report("delay_valid before solve_done at cycle", delay_cycle, cycles);
       if (delay_cycle > worst_delay) worst_delay = delay_cycle;
-      if (delay_at_valid !== 32'(field[17])) report("delay_new at delay_valid", delay_at_valid, $signed(32'(field[17])));
+      if (delay_at_valid !== 32'(field[18])) report("delay_new at delay_valid", delay_at_valid, $signed(32'(field[18])));
+      if (settled_at_valid !== field[24][0]) report("phase_settled at delay_valid", settled_at_valid, field[24]);
     end
 
-    if (delay_new !== 32'(field[17])) report("delay_new", delay_new, $signed(32'(field[17])));
-    if (gain_new_i !== 18'(field[18])) report("gain_new_i", gain_new_i, $signed(18'(field[18])));
-    if (gain_new_q !== 18'(field[19])) report("gain_new_q", gain_new_q, $signed(18'(field[19])));
-    if (converged !== field[20][0]) report("converged", converged, field[20]);
-    if (solve_error !== field[21][0]) report("solve_error", solve_error, field[21]);
-    if (error_code !== 2'(field[22])) report("error_code", error_code, field[22]);
+    if (delay_new !== 32'(field[18])) report("delay_new", delay_new, $signed(32'(field[18])));
+    if (gain_new_i !== 18'(field[19])) report("gain_new_i", gain_new_i, $signed(18'(field[19])));
+    if (gain_new_q !== 18'(field[20])) report("gain_new_q", gain_new_q, $signed(18'(field[20])));
+    if (converged !== field[21][0]) report("converged", converged, field[21]);
+    if (solve_error !== field[22][0]) report("solve_error", solve_error, field[22]);
+    if (error_code !== 2'(field[23])) report("error_code", error_code, field[23]);
 
-    if (field[21][0]) begin
+    if (field[22][0]) begin
       refused++;
     end else begin
       accepted++;
@@ -173,7 +183,7 @@ module solver_tb;
     // Outputs hold after the pulse
     @(negedge clk);
     if (solve_done || delay_valid) report("pulse longer than one cycle", 1, 0);
-    if (delay_new !== 32'(field[17])) report("delay_new hold", delay_new, $signed(32'(field[17])));
+    if (delay_new !== 32'(field[18])) report("delay_new hold", delay_new, $signed(32'(field[18])));
     repeat ($urandom_range(3)) @(negedge clk);
   endtask
 
@@ -207,11 +217,11 @@ module solver_tb;
         $display("FAIL blank line after case %0d", cases);
         $fatal(1);
       end
-      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+      count = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                       field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7],
                       field[8], field[9], field[10], field[11], field[12], field[13], field[14],
                       field[15], field[16], field[17], field[18], field[19], field[20], field[21],
-                      field[22]);
+                      field[22], field[23], field[24]);
       if (count != FIELDS || tokens(line) != FIELDS) begin
         $display("FAIL line %0d of %s has %0d fields, not %0d", cases + 2, path, tokens(line), FIELDS);
         $fatal(1);
