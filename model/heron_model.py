@@ -284,7 +284,9 @@ def output_beats(folded: Sequence[FoldSample | None], obs: Sequence[int],
                  gain_i: int, gain_q: int) -> list[int]:
     beats = []
     for sample, word in zip(folded, obs):
-        m_i, m_q = (0, 0) if sample is None else model_sample(gain_i, gain_q, sample[0], sample[1])
+        if sample is None:
+            continue
+        m_i, m_q = model_sample(gain_i, gain_q, sample[0], sample[1])
         beats.append((pack_iq(m_i, m_q) << 32) | to_unsigned(word, 32))
     return beats
 

@@ -6,7 +6,8 @@
 // taken from it. The 2T Booth multipliers filter them with h in the first
 // cycle and g in the second, and four cycles later r and rho leave one cycle
 // apart. Every register holds while advance is low, which happens only
-// between slots.
+// between slots. An output pass stops after the last sample whose taps lie
+// inside the buffer, and that sample carries the last tag.
 module fold_unit #(
     parameter int TAPS = 4
 ) (
@@ -40,6 +41,7 @@ module fold_unit #(
     localparam int SLOTS = 2048;
     localparam int READS = SLOTS + 2;
     localparam int LEAD = TAPS / 2 - 1;
+    localparam int LAST_TAP = 8192 - TAPS;
 
     // pass geometry
     logic signed [13:0] delay_samples;
@@ -59,8 +61,14 @@ module fold_unit #(
     logic signed [15:0] sample_tap;
     logic [1:0]         align;
     logic               select;
+    logic               final_sample;
 
     assign select = active && second_cycle && advance && slot >= 12'd3;
+
+    // With the delay clamped to 4,096 samples the final sample of an output
+    // pass is always inside the buffer, so its beat is always sent.
+    assign final_sample = sample_count == 11'(SLOTS - 1)
+                       || (output_mode && sample_tap > 16'(LAST_TAP - 4));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -90,7 +98,7 @@ module fold_unit #(
                 end else begin
                     read_cycle <= active && slot < 12'(READS - 1);
                     capture_cycle <= 1'b0;
-                    if (select && sample_count == 11'(SLOTS - 1)) begin
+                    if (select && final_sample) begin
                         active <= 1'b0;
                     end
                 end
@@ -163,8 +171,8 @@ module fold_unit #(
 
     always_ff @(posedge clk) begin
         if (second_cycle && advance) begin
-            tag_used[0] <= sample_tap >= 16'sd0 && sample_tap <= 16'sd8192 - 16'(TAPS);
-            tag_last[0] <= sample_count == 11'(SLOTS - 1);
+            tag_used[0] <= sample_tap >= 16'sd0 && sample_tap <= 16'(LAST_TAP);
+            tag_last[0] <= final_sample;
             tag_index[0] <= sample_count;
             tag_used[1] <= tag_used[0];
             tag_last[1] <= tag_last[0];

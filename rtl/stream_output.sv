@@ -1,11 +1,11 @@
 // Stream output
 //
 // The four model products of a sample are combined into m = g * r, rounded,
-// saturated and paired with the observed sample, one beat per slot. Beats
-// enter a two-entry buffer whose head drives the port. When both entries
-// will be full at the end of a slot, hold is raised so that the whole pass
-// pipeline stops on a slot boundary, which keeps every beat with tready low
-// for any time.
+// saturated and paired with the observed sample, one beat for each slot whose
+// taps lie inside the buffer. Beats enter a two-entry buffer whose head drives
+// the port. When both entries will be full at the end of a slot, hold is
+// raised so that the whole pass pipeline stops on a slot boundary, which keeps
+// every beat with tready low for any time.
 module stream_output (
     input  logic              clk,
     input  logic              rst_n,
@@ -87,7 +87,6 @@ module stream_output (
 
     // sample tags and the observed sample, one slot per stage
     logic [1:0]  stage_valid;
-    logic [1:0]  stage_used;
     logic [1:0]  stage_last;
     logic [31:0] stage_obs [2];
 
@@ -95,13 +94,12 @@ module stream_output (
         if (!rst_n) begin
             stage_valid <= 2'b00;
         end else if (advance && second_cycle) begin
-            stage_valid <= {stage_valid[0], model_valid && output_mode};
+            stage_valid <= {stage_valid[0], model_valid && model_used && output_mode};
         end
     end
 
     always_ff @(posedge clk) begin
         if (advance && second_cycle) begin
-            stage_used <= {stage_used[0], model_used};
             stage_last <= {stage_last[0], model_last};
             stage_obs[0] <= model_obs;
             stage_obs[1] <= stage_obs[0];
@@ -121,8 +119,8 @@ module stream_output (
     logic [63:0] beat;
 
     assign push = advance && !second_cycle && stage_valid[1];
-    assign beat[63:48] = stage_used[1] ? saturate(stage_i) : 16'h0000;
-    assign beat[47:32] = stage_used[1] ? saturate(stage_q) : 16'h0000;
+    assign beat[63:48] = saturate(stage_i);
+    assign beat[47:32] = saturate(stage_q);
     assign beat[31:0] = stage_obs[1];
 
     // two-entry buffer

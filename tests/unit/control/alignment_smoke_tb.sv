@@ -247,12 +247,12 @@ module alignment_smoke_tb;
 
   always @(posedge core_clk) begin
     if (m_axis_tvalid && m_axis_tready) begin
-      if (beats >= 2048) begin
-        fail("stream beat beyond 2048");
+      if (beats >= int'(expected[7])) begin
+        fail($sformatf("stream beat beyond the expected %0d", expected[7]));
       end else if (m_axis_tdata !== stream_lines[beats]) begin
         fail($sformatf("beat %0d is %016h, expected %016h", beats, m_axis_tdata, stream_lines[beats]));
       end
-      if (m_axis_tlast !== (beats == 2047)) begin
+      if (m_axis_tlast !== (beats == int'(expected[7]) - 1)) begin
         fail($sformatf("tlast %b on beat %0d", m_axis_tlast, beats));
       end
       beats++;

@@ -137,6 +137,7 @@ module datapath_tb;
 
     // stream checker
     logic [63:0] expected_beats [SAMPLES];
+    int          expected_count = SAMPLES;
     int          beat_count = 0;
     longint      beat_cycle [SAMPLES];
     logic        stalled = 1'b0;
@@ -150,7 +151,7 @@ module datapath_tb;
                 errors++;
             end
             if (m_axis_tvalid && m_axis_tready) begin
-                if (beat_count >= SAMPLES) begin
+                if (beat_count >= expected_count) begin
                     $display("ERROR extra beat %h", m_axis_tdata);
                     errors++;
                 end else begin
@@ -158,7 +159,7 @@ module datapath_tb;
                         $display("ERROR beat %0d got %h expected %h", beat_count, m_axis_tdata, expected_beats[beat_count]);
                         errors++;
                     end
-                    if (m_axis_tlast !== (beat_count == SAMPLES - 1)) begin
+                    if (m_axis_tlast !== (beat_count == expected_count - 1)) begin
                         $display("ERROR beat %0d tlast %b", beat_count, m_axis_tlast);
                         errors++;
                     end
@@ -368,7 +369,11 @@ module datapath_tb;
             out_gain_i = 18'(next_value(file, "output.hex"));
             out_gain_q = 18'(next_value(file, "output.hex"));
             ready_mode = int'(next_value(file, "output.hex"));
-            for (int beat = 0; beat < SAMPLES; beat++) begin
+            expected_count = int'(next_value(file, "output.hex"));
+            if (expected_count < 1 || expected_count > SAMPLES) begin
+                $fatal(1, "output.hex gives %0d beats for phase %0d", expected_count, $signed(phase));
+            end
+            for (int beat = 0; beat < expected_count; beat++) begin
                 expected_beats[beat] = 64'(next_value(file, "output.hex"));
             end
 
@@ -388,12 +393,12 @@ module datapath_tb;
             step(20);
             collecting = 1'b0;
 
-            if (beat_count != SAMPLES || output_dones != 1 || first_reads != 1) begin
+            if (beat_count != expected_count || output_dones != 1 || first_reads != 1) begin
                 $display("ERROR output phase %0d: %0d beats, %0d done pulses, %0d first reads", $signed(phase), beat_count, output_dones, first_reads);
                 errors++;
             end
             widest = 0;
-            for (int beat = 1; beat < SAMPLES; beat++) begin
+            for (int beat = 1; beat < expected_count; beat++) begin
                 if (int'(beat_cycle[beat] - beat_cycle[beat - 1]) > widest) begin
                     widest = int'(beat_cycle[beat] - beat_cycle[beat - 1]);
                 end
@@ -402,7 +407,7 @@ module datapath_tb;
                 $display("ERROR output phase %0d: beats up to %0d cycles apart, pass %0d cycles", $signed(phase), widest, length);
                 errors++;
             end
-            $display("output phase %8d  tready mode %0d  first read to done %0d cycles, widest beat gap %0d", $signed(phase), ready_mode, length, widest);
+            $display("output phase %8d  tready mode %0d  %4d beats, first read to done %0d cycles, widest beat gap %0d", $signed(phase), ready_mode, beat_count, length, widest);
         end
         $fclose(file);
 

@@ -19,11 +19,15 @@ PHASES = 64
 FIT_PHASES = (0, 101, 133, 255, -262144, 262144, -1, 12345, -70001)
 
 # Output passes: phase, gain, tready pattern. The first has large gains so
-# that the model sample saturates.
+# that the model sample saturates. Only samples inside the buffer are sent,
+# so the last two give the shortest packets, with the run left out at the
+# end and at the start.
 OUTPUT_PASSES = (
     (101, (124518, -111411), "random"),
     (12345, (52429, -30000), "high"),
     (-70001, (-65536, 65535), "long"),
+    (262144, (40000, 20000), "high"),
+    (-262144, (-30000, 50000), "random"),
 )
 
 
@@ -97,11 +101,10 @@ def stream(folded, obs, gain):
     beats = []
     for entry, sample in zip(folded, obs):
         if entry is None:
-            mi = mq = 0
-        else:
-            ri, rq = entry[0], entry[1]
-            mi = saturate((gi * ri - gq * rq + 32768) >> 16, 16)
-            mq = saturate((gi * rq + gq * ri + 32768) >> 16, 16)
+            continue
+        ri, rq = entry[0], entry[1]
+        mi = saturate((gi * ri - gq * rq + 32768) >> 16, 16)
+        mq = saturate((gi * rq + gq * ri + 32768) >> 16, 16)
         beats.append(((mi & 0xFFFF) << 48) | ((mq & 0xFFFF) << 32) | sample)
     return beats
 
@@ -206,8 +209,8 @@ def main():
         if beats != stream(folded, obs, gain):
             sys.exit(f"stream differs from the reference model at phase {phase}")
         clipped = sum(((beat >> shift) & 0xFFFF) in (0x7FFF, 0x8000) for beat in beats for shift in (32, 48))
-        print(f"output phase {phase:8d}  saturated model samples {clipped}")
-        out.extend((phase & 0xFFFFF, gain[0] & 0x3FFFF, gain[1] & 0x3FFFF, modes[mode]))
+        print(f"output phase {phase:8d}  beats {len(beats):4d}  saturated model samples {clipped}")
+        out.extend((phase & 0xFFFFF, gain[0] & 0x3FFFF, gain[1] & 0x3FFFF, modes[mode], len(beats)))
         out.extend(beats)
     write(args.folder / "output.hex", out, 16)
 
