@@ -64,6 +64,7 @@ CASES = [
          delay_init_offset=-6000.0, seed=19),
     Case("low_level", 3740, -0.09, 0.07, complex(0.6, 0.4), seed=103, peak=20),
     Case("gain_clamp", 2890, -1.09, 0.26, complex(2.4, 1.3), seed=113, peak=9000, gain_threshold=16),
+    Case("phase_flip", 610, 57.14 / 64, -0.3, cmath.rect(0.9, math.radians(-60)), seed=12),
 ]
 
 
@@ -134,7 +135,7 @@ def build(case: Case, taps: list[int], folder: Path) -> dict:
     return {"name": case.name, "true": true_delay,
             "start": result.start_delay / 65536, "final": result.delay / 65536,
             "gain": complex(result.gain_i, result.gain_q) / 65536, "true_gain": case.gain,
-            "iterations": result.iterations, "used": result.used_count,
+            "iterations": result.iterations, "used": result.used_count, "beats": len(result.beats),
             "error": result.error_code, "converged": result.converged,
             "lag": result.trigger_lag, "offset": orx_offset}
 
@@ -150,7 +151,7 @@ def generate(root: Path) -> list[dict]:
 
 def table(rows: list[dict]) -> str:
     lines = [f"{'case':<11} {'true':>8} {'start':>9} {'final':>9} {'error':>7} "
-             f"{'gain':>15} {'true gain':>15} {'passes':>6} {'used':>5} {'code':>4}"]
+             f"{'gain':>15} {'true gain':>15} {'passes':>6} {'used':>5} {'beats':>5} {'code':>4}"]
     for row in rows:
         gain = row["gain"]
         truth = row["true_gain"]
@@ -158,7 +159,7 @@ def table(rows: list[dict]) -> str:
         lines.append(f"{row['name']:<11} {row['true']:8.4f} {row['start']:9.4f} {row['final']:9.4f} "
                      f"{miss:7.4f} {gain.real:7.4f}{gain.imag:+7.4f}j "
                      f"{truth.real:7.4f}{truth.imag:+7.4f}j {row['iterations']:6d} "
-                     f"{row['used']:5d} {row['error']:4d}")
+                     f"{row['used']:5d} {row['beats']:5d} {row['error']:4d}")
     return "\n".join(lines)
 
 
