@@ -87,7 +87,7 @@ Ports
      - 1
      - core
      - east
-     - last beat (beat 2,047) of an output pass
+     - last beat of an output pass
    * - ``m_axis_tready``
      - in
      - 1
@@ -303,6 +303,13 @@ that is not listed reads 0 and ignores writes. Every response is OKAY.
      - 0
      - staged tap word, ``TAP_DATAk`` holding bits ``32k + 31 : 32k``
 
+``CONVERGED`` is set by an accepted solve whose new phase is settled and
+whose gain components both moved by less than ``GAIN_THRESHOLD``. The phase
+is settled when it equals the phase of the pass, or when it lies one step
+from it and equals the phase of the pass before, as it does when the phase
+alternates between two neighbours. Without ``FORCE_ALL`` the fit passes stop
+there, so ``ITERATIONS`` can be below ``CONFIG.ITERATIONS``.
+
 Configuration registers are copied by core at ``START``, so writes during an
 alignment apply to the next one. Results are updated at the end of each
 accepted solve and the counters at the end of the alignment.
@@ -310,6 +317,21 @@ accepted solve and the counters at the end of the alignment.
 The slave registers the write address and data at the port, because the
 input budget takes half the cfg period. The register is written, and
 ``s_axil_bvalid`` is raised, in the cfg cycle after both have been accepted.
+
+Stream
+------
+
+An output pass sends one packet on ``m_axis_*``. It holds one beat for each
+observation sample whose filter taps lie inside the transmit buffer at the
+final delay, in sample order, and ``m_axis_tlast`` is set on its last beat
+only. Samples outside the buffer can only sit at the start or the end of the
+2,048, so the packet is one contiguous run of samples. Its length depends
+on the final delay and is not signalled in any other way. The adaptation engine must therefore take the
+end of the packet from ``m_axis_tlast`` and must not count beats. With the
+default 4 taps the packet is complete only when ``DELAY`` lies from 0xFE00
+to 0x1FDFF (0.992 to 1.992 samples), and a final delay of 3 samples, for
+example, gives 2,047 beats. The formula is in the specification's
+*Output pass* section.
 
 Where requests meet
 -------------------

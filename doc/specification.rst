@@ -33,8 +33,8 @@ writes ``START``. The block then runs these steps without further help:
    forms nine correlation sums over the observation buffer and hands them to
    the solver. The solver returns a new delay early, so the next pass can
    start while the gain update finishes.
-3. Output pass. After the last full update, one more pass streams every
-   model and observed sample pair on the AXI4-Stream port.
+3. Output pass. After the last full update, one more pass streams the model
+   and observed sample pairs on the AXI4-Stream port.
 
 The alignment ends with ``IRQ_STATUS.DONE``, or with ``IRQ_STATUS.ERROR``
 when a solve is refused or the capture was aborted.
@@ -144,11 +144,25 @@ exact fixed-point sequence is given in the section *Solver arithmetic*,
 which the reference model follows operation by operation.
 
 The step is added to the delay that the pass used (its rounded phase, not the
-full-precision delay), so the phase cannot cycle between two neighbours. The
-result is clamped to +/-4,096 samples. An alignment has converged when a
-solve leaves the phase unchanged and both gain components move by less than
-``GAIN_THRESHOLD``. Unless ``CONFIG.FORCE_ALL`` is set, fit passes stop at
-convergence. A used-sample count under ``USED_FLOOR`` or a pivot under
+full-precision delay), and the result is clamped to +/-4,096 samples. An
+alignment has converged when a solve leaves the phase settled and both gain
+components move by less than ``GAIN_THRESHOLD``. The phase is settled when
+the new phase equals the phase that the pass used, or when it lies exactly
+one step (1/64 sample) from it and equals the phase of the pass before.
+Unless ``CONFIG.FORCE_ALL`` is set, fit passes stop at convergence, and the
+final delay and gain are those of the last solve.
+
+We need the second form because the taps of each phase are rounded to 12
+bits on their own, so the real delay of a phase misses its nominal value by
+a few percent of a step (up to 0.046 of a step in the 4-tap table at low
+frequencies). When the true delay lies near the boundary between two
+phases, the estimates from the two phases can fall on opposite sides of it.
+For example, a pass at phase 57 may return 57.507 steps, which rounds to 58,
+and the pass at 58 may return 57.488, which rounds back to 57. The phase then
+alternates through every pass, although the channel is aligned to within
+half a step.
+
+A used-sample count under ``USED_FLOOR`` or a pivot under
 ``PIVOT_FLOOR`` refuses the solve: the delay and gain keep their old values,
 ``STATUS.ERROR`` and ``IRQ_STATUS.ERROR`` are set, the remaining passes and
 the output pass are skipped.
@@ -228,9 +242,16 @@ arithmetic shift right (floor), and every product is a ``MUL``.
 14. ``gain_new_i = DIV((ry_re << 16) - A13 * step, rr, 18)`` and
     ``gain_new_q = DIV((ry_im << 16) - A23 * step, rr, 18)``. The numerators
     stay below 2^62.
-15. ``converged`` is 1 when ``(delay_new + 512) >>> 10`` equals
-    ``(delay_used + 512) >>> 10`` and both ``|gain_new_i - gain_used_i|``
-    and ``|gain_new_q - gain_used_q|`` are below ``GAIN_THRESHOLD``.
+15. With ``P(d) = (d + 512) >>> 10``, ``phase_settled`` is 1 when
+    ``P(delay_new)`` equals ``P(delay_used)``, or when ``first_solve`` is 0,
+    ``|P(delay_before) - P(delay_used)|`` is 1 and ``P(delay_new)`` equals
+    ``P(delay_before)``. ``delay_before`` is the ``delay_used`` of the
+    previous solve, which the solver keeps, and ``first_solve`` is 1 for the
+    first solve of an alignment. ``phase_settled`` is valid with
+    ``delay_valid``.
+16. ``converged`` is 1 when ``phase_settled`` is 1 and both
+    ``|gain_new_i - gain_used_i|`` and ``|gain_new_q - gain_used_q|`` are
+    below ``GAIN_THRESHOLD``.
 
 A refused solve leaves ``delay_valid`` low, returns ``delay_new =
 delay_used`` and ``gain_new = gain_used``, and sets ``converged`` to 0,
@@ -252,13 +273,30 @@ self-check holds them to 2 and 3 LSB.
 Output pass
 -----------
 
-The output pass folds the buffer at the final delay. For each of the 2,048
-observation samples it sends one beat: the model sample ``m = g r`` in bits
+The output pass folds the buffer at the final delay and sends one beat for
+each observation sample whose taps all lie inside the transmit buffer, which
+is the rule by which a fit pass uses a sample (``0 <= b`` and
+``b + T - 1 <= 8191``). Each beat holds the model sample ``m = g r`` in bits
 63:32 and the observed sample ``y`` in bits 31:0, I above Q in each half.
 ``m`` is ``sat16((gI*rI - gQ*rQ + 32768) >>> 16)`` for I and
-``sat16((gI*rQ + gQ*rI + 32768) >>> 16)`` for Q. A sample whose taps fall
-outside the buffer is sent with a zero model sample. ``m_axis_tlast`` marks
-beat 2,047.
+``sat16((gI*rQ + gQ*rI + 32768) >>> 16)`` for Q, so every model sample that
+is sent comes from taps inside the buffer.
+
+Samples are left out only at the start and at the end of the 2,048, so the
+packet is the contiguous run between them, in sample order. With
+``b0 = D - (T/2 - 1)`` the first tap of sample 0, it runs from
+``n_first = max(0, ceil(-b0 / 4))`` to
+``n_last = min(2047, floor((8192 - T - b0) / 4))``. ``m_axis_tlast`` marks
+the beat of ``n_last``, and the pass stops issuing after that sample, so no
+beat follows it. The packet length ``n_last - n_first + 1`` is not
+signalled in any other way.
+
+With the default 4 taps a packet has all 2,048 beats only when ``D`` is 1.
+For example, a final delay of 3.02 samples (``D = 3``) leaves out sample
+2,047 and sends 2,047 beats, and a final delay of -43.6 samples
+(``D = -44``) leaves out samples 0 to 11 and sends 2,036. Because the delay
+is clamped to +/-4,096 samples, a packet has at least 1,023 beats for any
+tap count.
 
 Pass schedule and cycle budget
 ------------------------------
@@ -293,10 +331,11 @@ window of three words covers any 8-tap span at any of the four alignments.
      - at most 37,892 cycles
      - 38,000
 
-The counters ``ALIGN_CYCLES`` (first read of fit pass 1 to the last stream
-beat), ``PASS_CYCLES`` (longest pass, first read to last accumulate or last
-beat) and ``CAPTURE_CYCLES`` (arm of orx to both buffers full) count core
-cycles. With ``m_axis_tready`` held low the output pass stalls and
+An output pass ends with the last sample it sends, so it is never longer
+than a fit pass. The counters ``ALIGN_CYCLES`` (first read of fit pass 1 to
+the last stream beat), ``PASS_CYCLES`` (longest pass, first read to last
+accumulate or last beat) and ``CAPTURE_CYCLES`` (arm of orx to both buffers
+full) count core cycles. With ``m_axis_tready`` held low the output pass stalls and
 ``ALIGN_CYCLES`` grows; no beat is lost or repeated.
 
 Capture alignment
@@ -541,14 +580,16 @@ Unit connections
      - ``solver``
      - the nine sums and the used count, stable from ``pass_done`` until
        the next ``pass_start``
-   * - ``solve_start``, ``delay_used[31:0]``, ``gain_used_i/q[17:0]``
+   * - ``solve_start``, ``first_solve``, ``delay_used[31:0]``,
+       ``gain_used_i/q[17:0]``
      - ``align_sequencer``
      - ``solver``
-     - start a solve of the pass that used this delay and gain
-   * - ``delay_valid``, ``delay_new[31:0]``
+     - start a solve of the pass that used this delay and gain, the first
+       of the alignment when ``first_solve`` is 1
+   * - ``delay_valid``, ``delay_new[31:0]``, ``phase_settled``
      - ``solver``
      - ``align_sequencer``
-     - new delay, ahead of the gain
+     - new delay, ahead of the gain, and whether its phase is settled
    * - ``solve_done``, ``gain_new_i/q[17:0]``, ``converged``,
        ``solve_error``, ``error_code[1:0]``
      - ``solver``
