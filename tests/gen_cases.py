@@ -16,8 +16,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.heron_model import (ORX_PERIOD_PS, TX_PERIOD_PS, TX_SAMPLES, OBS_SAMPLES,  # noqa: E402
-                               align, capture, first_edge_after, pack_iq, saturate,
-                               to_unsigned)
+                               align, capture, first_edge_after, pack_iq, phase_of,
+                               saturate, to_unsigned)
 from model.solver_vectors import build_cases, write as write_solver_vectors  # noqa: E402
 from model.taps import tap_words  # noqa: E402
 
@@ -119,6 +119,14 @@ def build(case: Case, taps: list[int], folder: Path) -> dict:
     gain_threshold, used_floor, pivot_floor = case.gain_threshold, 1024, 1
     result = align(captured, taps, to_unsigned(delay_init, 32), case.config,
                    gain_threshold, used_floor, pivot_floor, TAPS)
+
+    # The flip window is about 0.015 of a phase step wide, so a change to the
+    # model or the channel can quietly turn phase_flip into an ordinary case.
+    if case.name == "phase_flip":
+        phases = [record.phase for record in result.passes]
+        if not (result.converged and len(phases) >= 3 and phases[-1] != phase_of(result.delay)
+                and phases[-2] == phase_of(result.delay)):
+            raise SystemExit(f"phase_flip no longer converges on an alternating phase: passes at {phases}")
 
     config = [TX_T0_PS, orx_t0, CORE_T0_PS, TRIGGER_INDEX, orx_offset, delay_init, case.config,
               gain_threshold, used_floor, pivot_floor, tx_lines, obs_lines]
