@@ -9,11 +9,19 @@ module ICGx2_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
 
+  // An enable that moves within WINDOW_PS of a rising clock edge, other than on the edge itself,
+  // is counted in races. In silicon the latch closes on that edge, so such a change can leave it
+  // metastable and cut the pulse. The kit's model has no setup or hold time to show this.
+  localparam integer WINDOW_PS = 20;
+
   integer enable_delay = 0;
   integer clock_delay = 0;
+  integer races = 0;
   reg enable_late;
   reg test_late;
   reg clock_late;
+  time last_rise = 0;
+  time last_change = 0;
 
   initial begin
     if (!$value$plusargs("enable_delay_ps=%d", enable_delay))
@@ -33,6 +41,23 @@ module ICGx2_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
 
   always @(CLK)
     clock_late <= #(clock_delay) CLK;
+
+  // Enable timing at the cell
+  always @(enable_late or test_late) begin
+    if ($time > 0 && $time != last_rise && $time - last_rise < WINDOW_PS) begin
+      races = races + 1;
+      $display("%m: enable moved %0d ps after a clock edge at %0d ps", $time - last_rise, $time);
+    end
+    last_change = $time;
+  end
+
+  always @(posedge clock_late) begin
+    if (last_change > 0 && $time != last_change && $time - last_change < WINDOW_PS) begin
+      races = races + 1;
+      $display("%m: enable moved %0d ps before a clock edge at %0d ps", $time - last_change, $time);
+    end
+    last_rise = $time;
+  end
 
   ICGx2_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(enable_late), .SE(test_late), .CLK(clock_late));
 endmodule

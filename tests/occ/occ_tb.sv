@@ -8,6 +8,8 @@ module occ_tb;
   localparam int SHIFT_HALF = 5000;
   localparam int RESET_MIN = 40720;
   localparam int WINDOWS = 96;
+  localparam int PHASES = 16;
+  localparam int NEAR_EDGE = 40;
 
   logic core_clk = 0;
   logic tx_clk = 0;
@@ -79,6 +81,61 @@ module occ_tb;
     .enabled(monitoring)
   );
 
+  // Reset synchronizer outputs in func. Each may change only on an edge of its ungated clock,
+  // which in func is the clock pin itself, and must follow the pin within two edges, so that the
+  // domain is in reset from the third edge after the pin falls and out of it by the third edge
+  // after the pin rises.
+  time core_edge = 0;
+  time tx_edge = 0;
+  integer core_lag = 0;
+  integer tx_lag = 0;
+  integer off_edge = 0;
+  integer slow = 0;
+
+  always @(core_rst_n)
+    core_lag = 0;
+
+  always @(tx_rst_n)
+    tx_lag = 0;
+
+  always @(posedge core_clk) begin
+    core_edge = $time;
+    if (monitoring && !test_mode && core_reset_n !== core_rst_n) begin
+      core_lag = core_lag + 1;
+      if (core_lag > 2) begin
+        slow = slow + 1;
+        $display("core reset output %b at edge %0d after the pin went %b, at %0d ps", core_reset_n, core_lag,
+                 core_rst_n, $time);
+      end
+    end else
+      core_lag = 0;
+  end
+
+  always @(posedge tx_clk) begin
+    tx_edge = $time;
+    if (monitoring && !test_mode && tx_reset_n !== tx_rst_n) begin
+      tx_lag = tx_lag + 1;
+      if (tx_lag > 2) begin
+        slow = slow + 1;
+        $display("tx reset output %b at edge %0d after the pin went %b, at %0d ps", tx_reset_n, tx_lag, tx_rst_n,
+                 $time);
+      end
+    end else
+      tx_lag = 0;
+  end
+
+  always @(core_reset_n)
+    if (monitoring && !test_mode && $time != core_edge) begin
+      off_edge = off_edge + 1;
+      $display("core reset output changed %0d ps after a core_clk edge, at %0d ps", $time - core_edge, $time);
+    end
+
+  always @(tx_reset_n)
+    if (monitoring && !test_mode && $time != tx_edge) begin
+      off_edge = off_edge + 1;
+      $display("tx reset output changed %0d ps after a tx_clk edge, at %0d ps", $time - tx_edge, $time);
+    end
+
   // Clocks, each from a random phase
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -147,6 +204,44 @@ module occ_tb;
     end
   endtask
 
+  // One reset pulse on an idle domain with its gate shut. The pin falls at a given phase after a
+  // clock edge and rises at another after at least the minimum length. The asserted reset must
+  // force the gate open, and the gate must close again after the release.
+  task reset_at_phase(input integer tx, input integer fall_phase, input integer rise_phase);
+    integer half;
+    integer count_then;
+    begin
+      half = tx ? TX_HALF : CORE_HALF;
+      if (tx)
+        @(posedge tx_clk);
+      else
+        @(posedge core_clk);
+      #(fall_phase);
+      count_then = tx ? u_tx_monitor.functional : u_core_monitor.functional;
+      if (tx)
+        tx_rst_n = 0;
+      else
+        core_rst_n = 0;
+      #(RESET_MIN);
+      if (tx)
+        @(posedge tx_clk);
+      else
+        @(posedge core_clk);
+      #(rise_phase);
+      if ((tx ? u_tx_monitor.functional : u_core_monitor.functional) == count_then)
+        fail("no pulse through the root gate during a reset");
+      if (tx)
+        tx_rst_n = 1;
+      else
+        core_rst_n = 1;
+      #(12 * half);
+      count_then = tx ? u_tx_monitor.functional : u_core_monitor.functional;
+      #(12 * half);
+      if ((tx ? u_tx_monitor.functional : u_core_monitor.functional) != count_then)
+        fail("root gate open after a reset with no request");
+    end
+  endtask
+
   integer core_count;
   integer tx_count;
   integer core_want;
@@ -154,6 +249,9 @@ module occ_tb;
   integer window;
   integer step;
   integer with_reset;
+  integer phase;
+  integer func_races;
+  integer scan_races;
 
   initial begin
     for (step = 0; step < 4; step = step + 1) begin
@@ -172,8 +270,10 @@ module occ_tb;
       func_step;
 
     // with every request low, both gates must close
-    core_request = 0;
-    tx_request = 0;
+    @(posedge core_clk);
+    #20 core_request = 0;
+    @(posedge tx_clk);
+    #20 tx_request = 0;
     tx_wake = 0;
     #(30000);
     core_count = u_core_monitor.functional;
@@ -182,8 +282,30 @@ module occ_tb;
     if (u_core_monitor.functional != core_count || u_tx_monitor.functional != tx_count)
       fail("a root gate stayed open with no request");
 
+    // Reset pins over the whole period of an idle domain with its gate shut, then in 4 ps steps
+    // from 80 ps before an edge to 76 ps after it, which also covers the runs with a late ICG
+    // clock or enable.
+    for (phase = 0; phase < PHASES; phase = phase + 1) begin
+      reset_at_phase(0, phase * 2 * CORE_HALF / PHASES, (PHASES - 1 - phase) * 2 * CORE_HALF / PHASES);
+      reset_at_phase(1, phase * 2 * TX_HALF / PHASES, (phase * 7 % PHASES) * 2 * TX_HALF / PHASES);
+    end
+    for (phase = 0; phase < NEAR_EDGE; phase = phase + 1) begin
+      reset_at_phase(0, 2 * CORE_HALF - 80 + 4 * phase, 2 * CORE_HALF - 80 + 4 * (NEAR_EDGE - 1 - phase));
+      reset_at_phase(1, 2 * TX_HALF - 80 + 4 * phase, 2 * TX_HALF - 80 + 4 * phase);
+    end
+    if (off_edge != 0)
+      fail("a reset synchronizer output changed away from an edge of its clock");
+    if (slow != 0)
+      fail("a reset synchronizer output lagged its pin by more than two edges");
+    func_races = u_core_root.u_gate.u_icg.races + u_tx_root.u_gate.u_icg.races;
+    if (func_races != 0)
+      fail("a root gate enable moved within the latch window of a clock edge in func");
+
     // a request opens them again
-    core_request = 1;
+    core_count = u_core_monitor.functional;
+    tx_count = u_tx_monitor.functional;
+    @(posedge core_clk);
+    #20 core_request = 1;
     tx_wake = 1;
     #(30000);
     if (u_core_monitor.functional == core_count || u_tx_monitor.functional == tx_count)
@@ -196,6 +318,7 @@ module occ_tb;
     test_mode = 1;
     scan_en = 1;
     #(60000);
+    scan_races = u_core_root.u_gate.u_icg.races + u_tx_root.u_gate.u_icg.races;
     for (window = 0; window < WINDOWS; window = window + 1) begin
       core_program = pick(0, 3);
       tx_program = pick(0, 3);
@@ -258,7 +381,13 @@ module occ_tb;
 
     if (u_core_monitor.runts != 0 || u_tx_monitor.runts != 0)
       fail("runt pulses at a clock root");
+    scan_races = u_core_root.u_gate.u_icg.races + u_tx_root.u_gate.u_icg.races - scan_races;
+    if (scan_races != 0)
+      fail("a root gate enable moved within the latch window of a clock edge in test mode");
 
+    $display("func: %0d reset outputs away from a clock edge, %0d late by more than two edges, %0d gate enable races",
+             off_edge, slow, func_races);
+    $display("test mode: %0d gate enable races", scan_races);
     $display("capture windows: %0d, %0d of them with both resets low", WINDOWS, reset_windows);
     for (step = 0; step < 4; step = step + 1)
       $display("program %0d: %0d domain windows, %0d pulses", step, windows_by_program[step],
