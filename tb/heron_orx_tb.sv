@@ -15,7 +15,12 @@ module heron_orx_tb;
 
   localparam longint RESET_MIN = 10 * ORX_PERIOD;
   localparam longint TRIGGER_LEAD = 600000;
-  localparam int BEATS = 2048;
+  localparam int OBSERVED = 2048;
+  localparam int TRANSMITTED = 8192;
+
+  // The reset synchronizers sample the pin for assertion as well as release, so a domain's logic
+  // may still run on the first three edges after its pin falls.
+  localparam int RESET_EDGES = 3;
 
   // The vectors are made for the top's default tap count
   localparam int TAPS = 4;
@@ -109,7 +114,9 @@ module heron_orx_tb;
 
   // Case data
   string case_name = "";
-  logic [31:0] case_config [12];
+  string case_taps = "";
+  string loaded_taps = "";
+  logic [31:0] case_config [13];
   logic [31:0] case_expect [32];
   logic [31:0] tx_samples [$];
   logic [31:0] obs_samples [$];
@@ -136,6 +143,7 @@ module heron_orx_tb;
   longint trigger_time = 0;
   longint extra_triggers [$];
   logic [31:0] filler = 32'h1234_5678;
+  bit orx_silent = 0;
 
   // AXI4-Lite master state
   longint write_accept_cycle = 0;
@@ -185,12 +193,24 @@ module heron_orx_tb;
 
   // Reporting
 
+  int misses = 0;
+  string first_miss = "";
+
   task automatic fail(input string message);
     if (!finished) begin
       finished = 1;
       $display("BENCH FAIL %s: %s (at %0d ps, case %s)", test_name, message, $time, case_name);
       $finish;
     end
+  endtask
+
+  // A miss leaves the block in a known state, so the run goes on and fails at its end. This keeps
+  // the other checks of the run visible while a packet length is still wrong.
+  task automatic miss(input string message);
+    if (misses == 0)
+      first_miss = $sformatf("%s, at %0d ps in case %s", message, $time, case_name);
+    misses++;
+    $display("MISS %s: %s (at %0d ps, case %s)", test_name, message, $time, case_name);
   endtask
 
   task automatic expect_value(input string what, input logic [31:0] got, input logic [31:0] want);
@@ -245,7 +265,9 @@ module heron_orx_tb;
     logic [31:0] value;
 
     value = ~filler;
-    if (frame_on) begin
+    if (orx_silent)
+      value = 0;
+    else if (frame_on) begin
       offset = edge_time - orx_frame;
       if (offset >= 0 && offset % ORX_PERIOD == 0) begin
         line = offset / ORX_PERIOD;
@@ -485,7 +507,7 @@ module heron_orx_tb;
     else
       cfg_reset_edges = 0;
     if (monitors_on && !finished) begin
-      if (cfg_reset_edges >= 2) begin
+      if (cfg_reset_edges > RESET_EDGES) begin
         if (s_axil_awvalid && s_axil_awready)
           fail("write address accepted in cfg reset");
         if (s_axil_wvalid && s_axil_wready)
@@ -581,15 +603,15 @@ module heron_orx_tb;
     if (stream_kind == STREAM_NONE)
       fail($sformatf("unexpected stream beat 0x%016h", data));
     if (beat_count >= int'(stream_beats.size()))
-      fail($sformatf("stream beat %0d beyond the expected %0d", beat_count, stream_beats.size()));
+      fail($sformatf("stream beat %0d after the last of %0d", beat_count, stream_beats.size()));
     want = stream_beats[beat_count];
     if (stream_kind == STREAM_FULL && data !== want)
       fail($sformatf("stream beat %0d is 0x%016h, expected 0x%016h", beat_count, data, want));
     if (stream_kind == STREAM_OBSERVED && data[31:0] !== want[31:0])
       fail($sformatf("observed half of stream beat %0d is 0x%08h, expected 0x%08h", beat_count, data[31:0],
                      want[31:0]));
-    if (last !== (beat_count == BEATS - 1))
-      fail($sformatf("tlast is %0d at stream beat %0d", last, beat_count));
+    if (last !== (beat_count == int'(stream_beats.size()) - 1))
+      fail($sformatf("tlast is %0d at stream beat %0d of %0d", last, beat_count, stream_beats.size()));
     beat_count++;
     last_beat_time = $time;
   endtask
@@ -600,12 +622,12 @@ module heron_orx_tb;
     else
       core_reset_edges = 0;
     if (monitors_on && !finished) begin
-      if (core_reset_edges >= 2 && m_axis_tvalid)
+      if (core_reset_edges > RESET_EDGES && m_axis_tvalid)
         fail("tvalid in core reset");
       if (held_valid && core_reset_edges == 0
           && (!m_axis_tvalid || m_axis_tdata !== held_data || m_axis_tlast !== held_last))
         fail("stream beat changed while stalled");
-      if (core_reset_edges < 2 && m_axis_tvalid && m_axis_tready)
+      if (core_reset_edges <= RESET_EDGES && m_axis_tvalid && m_axis_tready)
         take_beat(m_axis_tdata, m_axis_tlast);
     end
     held_valid = core_rst_n && m_axis_tvalid && !m_axis_tready;
@@ -623,10 +645,14 @@ module heron_orx_tb;
     case (name)
       "workload":
         limit = 120;
-      "stalls", "idle_capture", "cfg_phase", "errors", "edges":
+      "stalls", "idle_capture", "cfg_phase", "edges":
         limit = 150;
-      "resets_alone", "phases", "gain_phase":
+      "errors":
+        limit = 220;
+      "phases", "gain_phase":
         limit = 250;
+      "resets_alone":
+        limit = 600;
       "requests", "trigger":
         limit = 400;
       default:
@@ -692,6 +718,22 @@ module heron_orx_tb;
       $fclose(file);
     endtask
 
+    static function automatic bit file_exists(input string path);
+      int file;
+
+      file = $fopen(path, "r");
+      if (file == 0)
+        return 0;
+      $fclose(file);
+      return 1;
+    endfunction
+
+    static function automatic bit case_exists(input string name);
+      return file_exists({"tests/cases/", name, "/config.hex"});
+    endfunction
+
+    // A case may bring its own tap table, taps.hex in its folder, which line 12 of config.hex then
+    // names with a value other than 0.
     static task automatic load_case(input string name);
       logic [255:0] values [$];
       string folder;
@@ -700,10 +742,16 @@ module heron_orx_tb;
       folder = {"tests/cases/", name, "/"};
 
       read_hex({folder, "config.hex"}, 32, values);
-      if (values.size() != 12)
-        fail($sformatf("config.hex has %0d lines, expected 12", values.size()));
-      foreach (case_config[i])
+      if (values.size() != 12 && values.size() != 13)
+        fail($sformatf("config.hex has %0d lines, expected 12 or 13", values.size()));
+      case_config[12] = 0;
+      foreach (values[i])
         case_config[i] = values[i][31:0];
+      case_taps = $sformatf("tests/cases/taps_t%0d.hex", TAPS);
+      if (case_config[12] != 0)
+        case_taps = {folder, "taps.hex"};
+      else if (file_exists({folder, "taps.hex"}))
+        fail("the case holds taps.hex, but line 12 of its config.hex does not name it");
 
       read_hex({folder, "expect.hex"}, 32, values);
       if (values.size() != 32)
@@ -728,6 +776,8 @@ module heron_orx_tb;
       read_hex({folder, "stream.hex"}, 64, values);
       if (values.size() != int'(case_expect[7]))
         fail($sformatf("stream.hex has %0d lines, expect.hex says %0d", values.size(), case_expect[7]));
+      if (values.size() > OBSERVED)
+        fail($sformatf("stream.hex has %0d lines, more than the observation", values.size()));
       stream_beats.delete();
       foreach (values[i])
         stream_beats.push_back(values[i][63:0]);
@@ -742,12 +792,10 @@ module heron_orx_tb;
 
     static task automatic load_taps();
       logic [255:0] values [$];
-      string path;
 
-      path = $sformatf("tests/cases/taps_t%0d.hex", TAPS);
-      read_hex(path, 256, values);
+      read_hex(case_taps, 256, values);
       if (values.size() != 64)
-        fail($sformatf("%s has %0d lines, expected 64", path, values.size()));
+        fail($sformatf("%s has %0d lines, expected 64", case_taps, values.size()));
       foreach (tap_words[i])
         tap_words[i] = values[i];
     endtask
@@ -886,6 +934,7 @@ module heron_orx_tb;
         write_register(ADDR_COMMAND, COMMAND_TAP_WRITE);
         wait_idle();
       end
+      loaded_taps = case_taps;
     endtask
 
     // Poll STATUS until the block has nothing running or pending.
@@ -983,9 +1032,10 @@ module heron_orx_tb;
       gain_q_seen.delete();
       if (kind == CHECK_FULL)
         stream_kind = case_expect[7] == 0 ? STREAM_NONE : STREAM_FULL;
-      else if (kind == CHECK_PARTIAL)
+      else if (kind == CHECK_PARTIAL) begin
+        check_partial_packet();
         stream_kind = STREAM_OBSERVED;
-      else
+      end else
         stream_kind = STREAM_NONE;
 
       nominal = tx_t0 + trigger_index * TX_PERIOD;
@@ -1038,7 +1088,7 @@ module heron_orx_tb;
         if ($time > deadline + ready_low_cycles * CORE_PERIOD)
           fail("no interrupt at the end of the alignment");
       end
-      if (beat_count != (stream_kind == STREAM_NONE ? 0 : BEATS))
+      if (beat_count != (stream_kind == STREAM_NONE ? 0 : int'(stream_beats.size())))
         fail($sformatf("interrupt after %0d stream beats", beat_count));
     endtask
 
@@ -1116,13 +1166,19 @@ module heron_orx_tb;
         check_register(ADDR_USED_COUNT, case_expect[4], "USED_COUNT");
         check_status(case_expect[5], 32'hFFFFFFFF);
         irq_bits = case_expect[6];
+        if (case_expect[7] != 0)
+          check_packet(case_expect[1]);
       end else if (kind == CHECK_PARTIAL) begin
         check_register(ADDR_TRIGGER_LAG, case_expect[0], "TRIGGER_LAG");
         check_register(ADDR_DELAY, case_expect[8 + passes - 1], $sformatf("DELAY after %0d passes", passes));
         check_register(ADDR_GAIN_I, case_expect[16 + passes - 1], $sformatf("GAIN_I after %0d passes", passes));
         check_register(ADDR_GAIN_Q, case_expect[24 + passes - 1], $sformatf("GAIN_Q after %0d passes", passes));
+        check_register(ADDR_USED_COUNT,
+                       inside_count(passes == 1 ? start_delay(case_expect[0]) : case_expect[8 + passes - 2]),
+                       $sformatf("USED_COUNT after %0d passes", passes));
         check_status({24'h0, 4'(passes), 4'h0}, 32'hFFFFFFFB);
         irq_bits = 1;
+        check_packet(case_expect[8 + passes - 1]);
       end else begin
         check_kept_results();
         check_status(32'h308, 32'hFFFFFF0B);
@@ -1133,6 +1189,7 @@ module heron_orx_tb;
       if (!irq)
         fail("irq low with IRQ_STATUS set and enabled");
       clear_irq(value);
+      stream_kind = STREAM_NONE;
     endtask
 
     static task automatic begin_alignment(input check_kind_t kind = CHECK_FULL, input int passes = 0,
@@ -1250,7 +1307,7 @@ module heron_orx_tb;
       longint deadline;
 
       deadline = $time + budget;
-      while (beat_count != BEATS) begin
+      while (beat_count != int'(stream_beats.size())) begin
         @(posedge cfg_clk);
         if ($time > deadline)
           fail($sformatf("stream stopped after %0d beats", beat_count));
@@ -1285,6 +1342,75 @@ module heron_orx_tb;
       return int'(start[5:0]);
     endfunction
 
+    // Delay of the first fit pass for a measured lag
+    static function automatic logic [31:0] start_delay(input logic [31:0] lag);
+      longint delay;
+
+      delay = longint'($signed(case_config[5])) + (longint'(lag) - 3) * 65536;
+      if (delay > 268435456)
+        delay = 268435456;
+      if (delay < -268435456)
+        delay = -268435456;
+      return delay[31:0];
+    endfunction
+
+    static function automatic longint tap_phase(input logic [31:0] delay);
+      return (longint'($signed(delay)) + 512) >>> 10;
+    endfunction
+
+    // The observation samples whose taps all lie inside the transmit buffer at a delay. They are
+    // the used samples of a fit pass and the beats of an output pass, and they form one run.
+    static function automatic void inside_run(input logic [31:0] delay, output int first, output int count);
+      longint whole;
+      longint base;
+
+      whole = tap_phase(delay) >>> 6;
+      first = -1;
+      count = 0;
+      for (int n = 0; n < OBSERVED; n++) begin
+        base = 4 * longint'(n) + whole - (TAPS / 2 - 1);
+        if (base >= 0 && base + TAPS - 1 < TRANSMITTED) begin
+          if (first < 0)
+            first = n;
+          count++;
+        end
+      end
+    endfunction
+
+    static function automatic int inside_count(input logic [31:0] delay);
+      int first;
+      int count;
+
+      inside_run(delay, first, count);
+      return count;
+    endfunction
+
+    // The packet that an output pass at this delay sends
+    static task automatic check_packet(input logic [31:0] delay);
+      int first;
+      int count;
+
+      inside_run(delay, first, count);
+      if (beat_count != count)
+        miss($sformatf("packet of %0d beats at DELAY 0x%08h, where %0d samples (%0d to %0d) have their taps inside",
+                       beat_count, delay, count, first, first + count - 1));
+    endtask
+
+    // A partial check compares the observed half of each beat with stream.hex, which holds the
+    // packet at the final delay. The delay after the first pass must give the same run of samples.
+    static task automatic check_partial_packet();
+      int first;
+      int count;
+      int final_first;
+      int final_count;
+
+      inside_run(case_expect[8], first, count);
+      inside_run(case_expect[1], final_first, final_count);
+      if (first != final_first || count != final_count)
+        fail($sformatf("the packet after one pass would hold samples %0d to %0d, not those of stream.hex", first,
+                       first + count - 1));
+    endtask
+
     static task automatic stage_tap_word(input int phase);
       for (int k = 0; k < 8; k++) begin
         write_register(ADDR_TAP_DATA0 + 12'(4 * k), tap_words[phase][32 * k +: 32]);
@@ -1293,14 +1419,14 @@ module heron_orx_tb;
       write_register(ADDR_TAP_PHASE, phase);
     endtask
 
-    // A core reset ends the alignment. Beats taken in the two cycles after the assertion still count,
-    // any later beat fails.
+    // A core reset ends the alignment. Beats taken on the first three edges after the assertion
+    // are still checked as usual, and any later beat fails.
     static task automatic core_reset(input longint length);
       longint asserted;
 
       asserted = $time;
       core_rst_n = 0;
-      repeat (2)
+      repeat (RESET_EDGES + 1)
         @(posedge core_clk);
       stream_kind = STREAM_NONE;
       wait_until(asserted + length);
@@ -1364,6 +1490,36 @@ module heron_orx_tb;
       finish_alignment(CHECK_PARTIAL, 1);
     endtask
 
+    // A core reset 25 ps ahead of a core edge in the middle of the output pass. Every beat taken
+    // until tvalid falls is compared in full, so a beat that mixes old and cleared fields fails.
+    static task automatic core_reset_in_packet();
+      logic [31:0] used;
+
+      begin_alignment(CHECK_FULL);
+      wait (beat_count >= 1000);
+      read_register(ADDR_USED_COUNT, used);
+      @(posedge core_clk);
+      #(CORE_PERIOD - 25);
+      core_reset(RESET_MIN);
+      check_core_abort();
+      check_register(ADDR_USED_COUNT, used, "USED_COUNT after a core reset");
+    endtask
+
+    // A tx or orx reset in mid-capture, at a given time after an orx edge. Observation samples are
+    // written at orx edges, so the offset decides what is in flight in either FIFO and in the
+    // packer. The next capture must hold only its own samples, so its first pass gives the case's
+    // DELAY, gain and used count.
+    static task automatic abort_and_recapture(input int which, input longint offset);
+      longint orx_edge;
+
+      begin_alignment(CHECK_ABORTED);
+      orx_edge = edge_at_or_after(orx_phase, ORX_PERIOD, trigger_time + 1500000);
+      wait_until(orx_edge + offset);
+      reset_pulse(0, which == 1, which == 2, 0, RESET_MIN, 0);
+      finish_alignment(CHECK_ABORTED);
+      align(CHECK_PARTIAL, 1);
+    endtask
+
     static task automatic test_resets_alone();
       logic [31:0] value;
       bit aborted;
@@ -1393,6 +1549,7 @@ module heron_orx_tb;
       begin_alignment(CHECK_PARTIAL, 1);
       wait (beat_count >= 700);
       core_abort(50000);
+      core_reset_in_packet();
 
       // cfg during a register read in the middle of the alignment. The alignment runs on and
       // streams, its events are dropped, and a read held through the reset completes after it.
@@ -1426,6 +1583,13 @@ module heron_orx_tb;
       if (irq || irq_rises != rises)
         fail("irq raised by an alignment whose cfg side was reset");
       check_reset_values();
+
+      // tx resets at four quarters of the orx cycle and orx resets between them. An orx period holds
+      // exactly four tx samples, so the orx resets fall at each place of a sample in its packed word.
+      for (int step = 0; step < 4; step++) begin
+        abort_and_recapture(1, longint'(step) * ORX_PERIOD / 4);
+        abort_and_recapture(2, longint'(step) * ORX_PERIOD / 4 + ORX_PERIOD / 8);
+      end
 
       align();
     endtask
@@ -1565,10 +1729,10 @@ module heron_orx_tb;
       begin_alignment(CHECK_PARTIAL, 1);
       wait_until(trigger_time + longint'($urandom_range(14000000)));
       assert_resets(1, 1, 1, 1);
-      repeat (2)
+      repeat (RESET_EDGES + 1)
         @(posedge core_clk);
       stream_kind = STREAM_NONE;
-      #(RESET_MIN - 2 * CORE_PERIOD);
+      #(RESET_MIN - (RESET_EDGES + 1) * CORE_PERIOD);
       release_resets();
       reset_staging();
       repeat (4)
@@ -1810,10 +1974,94 @@ module heron_orx_tb;
       ready_kind = ready;
       foreach (names[i]) begin
         load_case(names[i]);
+        load_case_taps();
         align(CHECK_FULL, 0, 1, i == 0);
         if (start_check)
           check_start_delay();
       end
+    endtask
+
+    static task automatic load_case_taps();
+      if (case_taps != loaded_taps) begin
+        load_taps();
+        write_taps();
+      end
+    endtask
+
+    // Fit passes must stop at the first solve that meets either rule: the phase kept, or the new
+    // phase one step from that of the pass and equal to the phase of the pass before, so that the
+    // next pass would repeat it. Both gain steps must be under the threshold either way. Polling
+    // has shown the block's DELAY and gain after every pass equal to the case's, so we can apply
+    // the rules to the case's values.
+    static task automatic check_alternation();
+      logic [31:0] used_delay;
+      longint used_gain_i;
+      longint used_gain_q;
+      longint new_gain_i;
+      longint new_gain_q;
+      longint used_phase;
+      longint new_phase;
+      longint earlier_phase;
+      longint threshold;
+      bit steady;
+      bit kept;
+      bit flipped;
+      bit by_flip;
+      int passes;
+      int stop;
+      string phases;
+
+      if (case_config[6][8])
+        fail("the case runs with FORCE_ALL");
+      threshold = longint'(case_config[7] & 32'h3FFFF);
+      passes = int'(case_expect[5][7:4]);
+      used_delay = start_delay(case_expect[0]);
+      used_gain_i = 0;
+      used_gain_q = 0;
+      earlier_phase = 0;
+      stop = 0;
+      by_flip = 0;
+      phases = $sformatf("%0d", tap_phase(used_delay));
+      for (int pass = 1; pass <= passes; pass++) begin
+        used_phase = tap_phase(used_delay);
+        new_phase = tap_phase(case_expect[8 + pass - 1]);
+        new_gain_i = longint'($signed(case_expect[16 + pass - 1]));
+        new_gain_q = longint'($signed(case_expect[24 + pass - 1]));
+        steady = new_gain_i - used_gain_i < threshold && used_gain_i - new_gain_i < threshold
+                && new_gain_q - used_gain_q < threshold && used_gain_q - new_gain_q < threshold;
+        kept = steady && new_phase == used_phase;
+        flipped = steady && pass > 1 && (new_phase == used_phase + 1 || new_phase == used_phase - 1)
+                  && new_phase == earlier_phase;
+        if (stop == 0 && (kept || flipped)) begin
+          stop = pass;
+          by_flip = !kept;
+        end
+        phases = {phases, $sformatf(" %0d", new_phase)};
+        earlier_phase = used_phase;
+        used_delay = case_expect[8 + pass - 1];
+        used_gain_i = new_gain_i;
+        used_gain_q = new_gain_q;
+      end
+      note($sformatf("tap phases %s in %0d passes", phases, passes));
+      if (stop == 0)
+        fail($sformatf("none of the %0d passes meets a convergence rule", passes));
+      if (stop != passes)
+        fail($sformatf("fit passes went on after pass %0d, which met a convergence rule", stop));
+      if (!by_flip)
+        fail($sformatf("pass %0d keeps its phase, so the case does not test the alternation", stop));
+      if (!case_expect[5][2])
+        fail("the case does not report convergence");
+    endtask
+
+    // The phase cases, then a capture in which the phase alternates between two neighbours
+    static task automatic test_phases();
+      test_cases('{"phase_0", "phase_1", "phase_2"}, 1);
+      if (!case_exists("phase_flip"))
+        fail("tests/cases/phase_flip is missing, so convergence on an alternating phase is not tested");
+      load_case("phase_flip");
+      load_case_taps();
+      align(CHECK_FULL, 0, 1);
+      check_alternation();
     endtask
 
     // Commands at both cfg phases
@@ -1866,6 +2114,44 @@ module heron_orx_tb;
 
     // Refused solves
 
+    // The chain's feedback is missing, so every observation sample is 0 and the first solve is
+    // refused with code 2. That must end the alignment with no packet at all. The outcome needs no
+    // model: the delay and gain that START loaded, the used count of the starting delay, the error
+    // bits and one irq.
+    static task automatic silent_feedback();
+      logic [31:0] lag;
+      logic [31:0] start;
+      logic [31:0] value;
+      int rises;
+
+      load_case("converge");
+      program_case();
+      rises = irq_rises;
+      orx_silent = 1;
+      start_alignment(CHECK_ABORTED);
+      wait_for_irq(configured_passes());
+
+      read_register(ADDR_TRIGGER_LAG, lag);
+      expect_value("TRIGGER_LAG", lag, case_expect[0]);
+      start = start_delay(lag);
+      check_register(ADDR_DELAY, start, "DELAY after a refused first pass");
+      check_register(ADDR_GAIN_I, 0, "GAIN_I after a refused first pass");
+      check_register(ADDR_GAIN_Q, 0, "GAIN_Q after a refused first pass");
+      check_register(ADDR_USED_COUNT, inside_count(start), "USED_COUNT of the refused pass");
+      check_status(32'h218, 32'hFFFFFFFF);
+      read_register(ADDR_IRQ_STATUS, value);
+      expect_value("IRQ_STATUS after a refused solve", value, 2);
+      if (!irq)
+        fail("irq low after a refused solve");
+
+      // no beat for as long as an output pass takes
+      wait_until($time + 2 * OBSERVED * CORE_PERIOD);
+      if (irq_rises != rises + 1)
+        fail($sformatf("irq rose %0d times in an alignment with a refused solve", irq_rises - rises));
+      clear_irq(value);
+      orx_silent = 0;
+    endtask
+
     static task automatic test_errors();
       power_on("zero_obs");
       write_taps();
@@ -1876,6 +2162,12 @@ module heron_orx_tb;
       align(CHECK_PARTIAL, 1);
       load_case("zero_obs");
       align();
+
+      // another chain without feedback after a good alignment, then a good one again
+      load_case("converge");
+      align(CHECK_PARTIAL, 1);
+      silent_feedback();
+      align(CHECK_PARTIAL, 1);
     endtask
 
     // Where requests meet
@@ -2134,7 +2426,7 @@ module heron_orx_tb;
       "trigger":
         Bench::test_trigger();
       "phases":
-        Bench::test_cases('{"phase_0", "phase_1", "phase_2"}, 1);
+        Bench::test_phases();
       "edges":
         Bench::test_cases('{"edge_low", "edge_high", "low_level"}, 1);
       "cfg_phase":
@@ -2148,6 +2440,8 @@ module heron_orx_tb;
       default:
         fail("unknown test");
     endcase
+    if (misses != 0)
+      fail($sformatf("%0d misses, the first: %s", misses, first_miss));
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
