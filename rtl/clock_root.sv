@@ -1,8 +1,10 @@
 // Clock root of one domain. The pin goes through a test mux and, in the gated
 // domains, one ICG that serves both as the idle gate in func and as the OCC
 // gate in capture. We take scan_en through two flops on the raw clock so that
-// the gate is already shut whenever the mux changes over, and the reset
-// synchronizer sits behind the gate, forcing it open while reset is asserted.
+// the gate is already shut whenever the mux changes over. The reset
+// synchronizer runs on the mux output ahead of the gate, so its output moves
+// only at an edge of the ungated clock. That output alone forces the gate open
+// in func and resets the domain.
 module clock_root #(
   parameter bit GATED     = 1'b1,
   parameter bit WAKE_SYNC = 1'b0
@@ -64,6 +66,14 @@ module clock_root #(
     .clk_out  (clk_mux)
   );
 
+  // Reset synchronizer on the ungated clock
+  reset_sync u_reset (
+    .clk        (clk_mux),
+    .rst_n_async(rst_n_async),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n)
+  );
+
   // Wake synchronizer on the ungated clock
   sync_cell u_wake_sync (
     .clk  (clk_mux),
@@ -90,13 +100,5 @@ module clock_root #(
   );
 
   assign clk_out = GATED ? clk_gated : clk_mux;
-
-  // Reset synchronizer behind the gate
-  reset_sync u_reset (
-    .clk        (clk_out),
-    .rst_n_async(rst_n_async),
-    .test_mode  (test_mode),
-    .rst_n_out  (rst_n)
-  );
 
 endmodule

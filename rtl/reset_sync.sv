@@ -1,4 +1,4 @@
-// Reset synchronizer, asserted asynchronously and released on the second edge
+// Reset synchronizer, both edges of the pin taken through two flops
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
@@ -8,12 +8,10 @@ module reset_sync (
 
   logic [1:0] stage_q;
 
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      stage_q <= 2'b00;
-    end else begin
-      stage_q <= {stage_q[0], 1'b1};
-    end
+  // No asynchronous clear, so the output moves only at a clock edge, on
+  // assertion as well as on release.
+  always_ff @(posedge clk) begin
+    stage_q <= {stage_q[0], rst_n_async};
   end
 
   // Scan patterns drive the reset pin directly.
