@@ -1,9 +1,9 @@
 // Alignment sequencer. It takes START and tap writes from cfg, wakes the tx
-// clock, arms orx and then tx, and waits for both buffers to fill. It then
-// seeds the delay from the trigger lag and runs fit passes, starting each one
-// as soon as the solver returns its delay, and ends with the output pass at
-// the final gain. Results and the end of the alignment go back to cfg as
-// levels that stay up until cfg acknowledges them.
+// clock, flushes both capture FIFOs, arms orx and then tx, and waits for both
+// buffers to fill. It then seeds the delay from the trigger lag and runs fit
+// passes, starting each one as soon as the solver returns its delay, and ends
+// with the output pass at the final gain. Results and the end of the
+// alignment go back to cfg as levels that stay up until cfg acknowledges them.
 module align_sequencer (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,6 +49,9 @@ module align_sequencer (
   // capture
   output logic         tx_wake,
   input  logic         tx_running,
+  output logic         capture_flush,
+  input  logic         tx_flushed,
+  input  logic         obs_flushed,
   output logic         orx_arm,
   output logic [11:0]  orx_arm_offset,
   input  logic         orx_ack,
@@ -95,6 +98,7 @@ module align_sequencer (
   typedef enum logic [3:0] {
     IDLE,
     WAKE,
+    FLUSH,
     ARM_ORX,
     ARM_TX,
     CAPTURE,
@@ -128,6 +132,7 @@ module align_sequencer (
   logic tap_ack_q;
   logic tap_wr_en_q;
   logic tx_wake_q;
+  logic flush_q;
   logic orx_arm_q;
   logic tx_arm_q;
 
@@ -287,6 +292,7 @@ module align_sequencer (
       state_q <= IDLE;
       settle_q <= '0;
       tx_wake_q <= 1'b0;
+      flush_q <= 1'b0;
       orx_arm_q <= 1'b0;
       tx_arm_q <= 1'b0;
       pass_start_q <= 1'b0;
@@ -325,6 +331,7 @@ module align_sequencer (
             state_q <= WAKE;
             settle_q <= '0;
             tx_wake_q <= 1'b1;
+            flush_q <= 1'b1;
             pass_count_q <= '0;
             converged_q <= 1'b0;
             error_q <= 1'b0;
@@ -338,7 +345,17 @@ module align_sequencer (
         WAKE: begin
           if (settle_q != 2'd3) begin
             settle_q <= settle_q + 2'd1;
-          end else if (tx_running) begin
+          end else if (tx_running && tx_flushed && obs_flushed) begin
+            state_q <= FLUSH;
+            flush_q <= 1'b0;
+          end
+        end
+
+        // An aborted capture, or a reset that one side saw while the other
+        // side's clock was gated, can leave samples or unequal pointers in
+        // a FIFO. Both sides are therefore emptied before every capture.
+        FLUSH: begin
+          if (!tx_flushed && !obs_flushed) begin
             state_q <= ARM_ORX;
             orx_arm_q <= 1'b1;
           end
@@ -665,6 +682,7 @@ module align_sequencer (
   assign result_pass_cycles = pass_cycles_q;
 
   assign tx_wake = tx_wake_q;
+  assign capture_flush = flush_q;
   assign orx_arm = orx_arm_q;
   assign orx_arm_offset = orx_offset_q;
   assign tx_arm = tx_arm_q;

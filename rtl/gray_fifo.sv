@@ -1,19 +1,23 @@
 // Asynchronous FIFO with Gray-coded pointers. The store is written on the
 // write clock and read through a mux on the read clock, so only the pointers
 // cross, each bit through its own synchronizer. Each side also takes the other
-// side's reset as a level, so a reset of either domain empties both sides.
+// side's reset as a level, so a reset of either domain empties both sides
+// while both clocks run. The clear inputs hold a side empty for as long as
+// they are high, which lets the owner empty the FIFO with a handshake.
 module gray_fifo #(
   parameter int DEPTH = 16,
   parameter int WIDTH = 32
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_clear,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_clear,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty,
@@ -56,8 +60,8 @@ module gray_fifo #(
   );
 
   assign rd_peer_reset = !wr_alive_at_rd;
-  assign wr_flush = !wr_rst_n || !rd_alive_at_wr;
-  assign rd_flush = !rd_rst_n || !wr_alive_at_rd;
+  assign wr_flush = !wr_rst_n || !rd_alive_at_wr || wr_clear;
+  assign rd_flush = !rd_rst_n || !wr_alive_at_rd || rd_clear;
 
   // Pointer synchronizers
   for (genvar bit_index = 0; bit_index <= ADDR; bit_index++) begin : g_pointer_sync

@@ -64,6 +64,9 @@ module heron_orx #(
   // capture
   logic        tx_wake;
   logic        tx_running;
+  logic        capture_flush;
+  logic        tx_flushed;
+  logic        obs_flushed;
   logic        tx_arm;
   logic        tx_ack;
   logic        tx_full;
@@ -243,6 +246,8 @@ module heron_orx #(
     .core_rst_n   (core_reset_n),
     .arm_request  (tx_arm),
     .arm_ack      (tx_ack),
+    .flush_request(capture_flush),
+    .flush_ack    (tx_flushed),
     .clock_running(tx_running),
     .peer_reset   (tx_aborted),
     .buffer_full  (tx_full),
@@ -262,6 +267,8 @@ module heron_orx #(
     .arm_request  (orx_arm),
     .arm_offset   (orx_arm_offset),
     .arm_ack      (orx_ack),
+    .flush_request(capture_flush),
+    .flush_ack    (obs_flushed),
     .peer_reset   (obs_aborted),
     .buffer_full  (obs_full),
     .obs_wr_en    (obs_wr_en),
@@ -374,6 +381,9 @@ module heron_orx #(
     .busy                 (sequencer_busy),
     .tx_wake              (tx_wake),
     .tx_running           (tx_running),
+    .capture_flush        (capture_flush),
+    .tx_flushed           (tx_flushed),
+    .obs_flushed          (obs_flushed),
     .orx_arm              (orx_arm),
     .orx_arm_offset       (orx_arm_offset),
     .orx_ack              (orx_ack),

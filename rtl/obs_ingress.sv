@@ -2,7 +2,8 @@
 // from core, then starts on a 0 to 1 change of the tx trigger level, skips
 // ORX_OFFSET samples, raises the first-sample level and pushes 2,048 samples
 // into the FIFO. The core side drains the FIFO and writes each sample to the
-// observation buffer while core holds arm.
+// observation buffer while core holds arm. Ahead of each capture core empties
+// both sides with a flush handshake.
 module obs_ingress (
   input  logic        orx_clk,
   input  logic        orx_rst_n,
@@ -15,6 +16,8 @@ module obs_ingress (
   input  logic        arm_request,
   input  logic [11:0] arm_offset,
   output logic        arm_ack,
+  input  logic        flush_request,
+  output logic        flush_ack,
   output logic        peer_reset,
   output logic        buffer_full,
   output logic        obs_wr_en,
@@ -40,6 +43,8 @@ module obs_ingress (
   logic        start_now;
   logic        first_push;
   logic        push;
+  logic        flush_seen;
+  logic        flushed_q;
 
   // core side
   logic        fifo_empty;
@@ -49,6 +54,7 @@ module obs_ingress (
   logic [10:0] index_q;
   logic        full_q;
   logic        take;
+  logic        read_clear;
 
   // Port register
   always_ff @(posedge orx_clk) begin
@@ -126,6 +132,34 @@ module obs_ingress (
 
   assign first_sample = first_q;
 
+  // Flush
+  // The write side stays empty while the request is seen here. The read side
+  // stays empty until the acknowledge has fallen again, by which time the
+  // write pointer has reached core as a settled zero.
+  sync_cell u_flush_sync (
+    .clk  (orx_clk),
+    .rst_n(orx_rst_n),
+    .d    (flush_request),
+    .q    (flush_seen)
+  );
+
+  always_ff @(posedge orx_clk) begin
+    if (!orx_rst_n) begin
+      flushed_q <= 1'b0;
+    end else begin
+      flushed_q <= flush_seen;
+    end
+  end
+
+  sync_cell u_flushed_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (flushed_q),
+    .q    (flush_ack)
+  );
+
+  assign read_clear = flush_request || flush_ack;
+
   // FIFO
   gray_fifo #(
     .DEPTH(8),
@@ -133,11 +167,13 @@ module obs_ingress (
   ) u_fifo (
     .wr_clk       (orx_clk),
     .wr_rst_n     (orx_rst_n),
+    .wr_clear     (flush_seen),
     .wr_en        (push),
     .wr_data      (data_q),
     .wr_full      (),
     .rd_clk       (core_clk),
     .rd_rst_n     (core_rst_n),
+    .rd_clear     (read_clear),
     .rd_en        (1'b1),
     .rd_data      (fifo_data),
     .rd_empty     (fifo_empty),

@@ -3,6 +3,7 @@
 // 8,192 samples into the FIFO while counting tx cycles until orx reports its
 // first sample. On the core side the FIFO is drained every cycle and four
 // samples are packed into each 128-bit buffer word while core holds arm.
+// Ahead of each capture core empties both sides with a flush handshake.
 module tx_ingress (
   input  logic         tx_clk,
   input  logic         tx_rst_n,
@@ -18,6 +19,8 @@ module tx_ingress (
   input  logic         core_rst_n,
   input  logic         arm_request,
   output logic         arm_ack,
+  input  logic         flush_request,
+  output logic         flush_ack,
   output logic         clock_running,
   output logic         peer_reset,
   output logic         buffer_full,
@@ -42,6 +45,8 @@ module tx_ingress (
   logic        lag_active_q;
   logic [15:0] lag_q;
   logic        running_q;
+  logic        flush_seen;
+  logic        flushed_q;
 
   // core side
   logic        fifo_empty;
@@ -53,6 +58,7 @@ module tx_ingress (
   logic [10:0] word_q;
   logic        full_q;
   logic        take;
+  logic        read_clear;
 
   // Port registers
   always_ff @(posedge tx_clk) begin
@@ -141,6 +147,34 @@ module tx_ingress (
   // or the next capture would start from a stale synchronizer.
   assign tx_busy = running_q || arm_seen || armed_q || first_seen;
 
+  // Flush
+  // The write side stays empty while the request is seen here. The read side
+  // stays empty until the acknowledge has fallen again, by which time the
+  // write pointer has reached core as a settled zero.
+  sync_cell u_flush_sync (
+    .clk  (tx_clk),
+    .rst_n(tx_rst_n),
+    .d    (flush_request),
+    .q    (flush_seen)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      flushed_q <= 1'b0;
+    end else begin
+      flushed_q <= flush_seen;
+    end
+  end
+
+  sync_cell u_flushed_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (flushed_q),
+    .q    (flush_ack)
+  );
+
+  assign read_clear = flush_request || flush_ack;
+
   // FIFO
   gray_fifo #(
     .DEPTH(16),
@@ -148,11 +182,13 @@ module tx_ingress (
   ) u_fifo (
     .wr_clk       (tx_clk),
     .wr_rst_n     (tx_rst_n),
+    .wr_clear     (flush_seen),
     .wr_en        (push),
     .wr_data      (data_q),
     .wr_full      (),
     .rd_clk       (core_clk),
     .rd_rst_n     (core_rst_n),
+    .rd_clear     (read_clear),
     .rd_en        (1'b1),
     .rd_data      (fifo_data),
     .rd_empty     (fifo_empty),
