@@ -112,10 +112,10 @@ reason = "registers sit at word addresses, so address bits 1:0 are ignored"
 
 # resets and static test pins
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n", "tx_rst_n", "orx_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its domain's reset_sync"
+reason = "each reset pin is sampled for assertion and release by the two flops of its domain's reset_sync on the ungated clock"
 
 [[crossing]]
 scheme = "other"
@@ -142,8 +142,8 @@ reason = "Gray-coded FIFO pointers, one bit changing at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tx_arm", "orx_arm", "u_tx_ingress.armed_q", "u_obs_ingress.armed_q", "tx_wake", "u_tx_ingress.running_q", "trigger_level", "first_sample"]
-reason = "four-phase arm handshakes, the tx wake and running levels, and the trigger and first-sample levels"
+from = ["tx_arm", "orx_arm", "u_tx_ingress.armed_q", "u_obs_ingress.armed_q", "capture_flush", "u_tx_ingress.flushed_q", "u_obs_ingress.flushed_q", "tx_wake", "u_tx_ingress.running_q", "trigger_level", "first_sample"]
+reason = "four-phase arm and flush handshakes, the tx wake and running levels, and the trigger and first-sample levels"
 
 [[crossing]]
 scheme = "reset"
