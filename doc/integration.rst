@@ -171,13 +171,14 @@ Resets
 ------
 
 The four resets (``core_rst_n``, ``tx_rst_n``, ``orx_rst_n``,
-``cfg_rst_n``) are independent. Each is asserted asynchronously and released
-through its domain's own synchronizer, so the chip can drive them in any
+``cfg_rst_n``) are independent. Each pin is sampled for assertion and
+release by its domain's own synchronizer, so the chip can drive them in any
 order and any combination, and needs no sequencer for them. Each must be
 held low for the minimum length in the specification's Resets section, with
-all four functional clocks running, because a core, tx or orx reset also
-flushes the far side of that domain's FIFO. No port accepts a transfer while
-the logic behind it is in reset.
+all four functional clocks running, because the domain's synchronizer
+must sample it and a core, tx or orx reset also flushes the far side of
+that domain's FIFO. No port accepts a transfer while the logic behind it is
+in reset.
 
 In test mode each reset pin bypasses its synchronizer and is held steady by
 the tester through a pattern.

@@ -176,6 +176,20 @@ Ports
      - south
      - capture pulses of the core and tx OCCs (0 to 2)
 
+Resets
+------
+
+Each reset pin is sampled by two flops on its own domain's clock, for
+assertion as well as release. The domain is in reset from the third rising
+edge of its clock after the pin falls, and leaves it at the third edge after
+the pin rises, or one edge later when the pin changes close to an edge.
+Until the third edge the ports of that domain work normally, so a stream
+beat or an AXI4-Lite handshake can still complete at any of the first three
+edges after the pin falls. From then on no port of the domain accepts a
+transfer until the reset has ended. The minimum length of a reset is given
+in the specification's Resets section. In test mode the pins drive the
+resets directly.
+
 Registers
 ---------
 
@@ -335,6 +349,8 @@ Where requests meet
      - ignored
    * - a second ``tx_trigger`` during or after a capture
      - ignored until tx is armed again
+   * - ``tx_trigger`` within 65 ns of the ``START`` write being accepted
+     - can come before tx is armed, and is then ignored
    * - ``m_axis_tready`` low for any time
      - the output pass stalls; no beat is lost or repeated
    * - ``IRQ_STATUS`` bit written 1 in the cycle an event sets it

@@ -22,8 +22,9 @@ Operation
 Software loads the 64-phase tap table, programs the start parameters and
 writes ``START``. The block then runs these steps without further help:
 
-1. Capture. The sequencer wakes the tx clock, arms the observation side and,
-   once orx has acknowledged, arms the transmit side. The first
+1. Capture. The sequencer wakes the tx clock and empties both capture FIFOs,
+   then arms the observation side and, once orx has acknowledged, arms the
+   transmit side. The first
    ``tx_trigger`` seen while tx is armed starts the transmit capture of 8,192
    samples and raises the trigger level. orx starts on a 0 to 1 change of
    that level, skips ``ORX_OFFSET`` observation samples and captures 2,048.
@@ -329,6 +330,26 @@ belong in ``DELAY_INIT``, so software programs ``DELAY_INIT = -(L + 3)``
 (times 65536). The residual that the fit removes is then under one
 transmit sample, not four.
 
+Capture flush
+~~~~~~~~~~~~~
+
+Before it arms orx, the sequencer empties both capture FIFOs with a
+four-phase handshake on one level, ``capture_flush``, which it raises
+together with the tx wake. tx and orx each take the level through two flops,
+hold their write pointer at zero while they see it, and answer with a flop
+(``flushed_q``) that core takes through two flops. Core holds both read
+pointers at zero from the rise of the request until the acknowledge has
+fallen again, and with arm low the packer is empty as well. By then the
+write pointers have reached core as a settled zero, so no Gray pointer is
+sampled while it jumps. orx is armed only after both acknowledges have
+fallen.
+
+The flush adds about 20 core cycles before the arming. tx is therefore
+armed at most about 65 ns after the START write has been accepted. That
+time covers the tx wake and the two halves of the flush, then the orx and
+tx arm handshakes, where each orx handshake passes two or three orx edges
+and two core edges each way.
+
 Clocks
 ------
 
@@ -365,7 +386,9 @@ Clock root
 ~~~~~~~~~~
 
 In core and tx, ``scan_en`` is taken through two flops (``se_meta``,
-``se_sync``) on the raw functional clock. The test mux selects ``shift_clk``
+``se_sync``) on the raw functional clock. The reset synchronizer, and in tx
+the wake synchronizer, run on the test mux output ahead of the ICG, so they
+keep their clock while the gate is shut. The test mux selects ``shift_clk``
 when ``test_mode`` is 1 and either flop is 1. The ICG's test enable is
 ``test_mode`` AND both flops, so the gate is shut whenever the mux switches,
 on both edges of ``scan_en``. The ICG enable is:
@@ -408,12 +431,39 @@ exactly one edge. Core events are held as levels until cfg has taken them.
 Resets
 ------
 
-Each domain has an active-low reset, asserted asynchronously and released
-through a two-flop synchronizer behind the root gate. ASAP7 has no scan flop
-with an asynchronous reset, so every other flop resets synchronously from the
-synchronizer's output. In ``func`` the asserted output forces the root gate
-open so that the reset can clear the domain. In test mode the force is off
-and the reset pin bypasses the synchronizer.
+Each domain has an active-low reset pin. Its synchronizer (``reset_sync``,
+two flops in the clock root) runs on the domain's ungated clock, the test mux
+output ahead of the root gate, and samples the pin for assertion as well as
+release. It has no asynchronous clear, so its output changes only just
+after a clock edge. That output alone resets the domain and, in ``func``,
+forces the root gate open. ASAP7 has no scan flop with an asynchronous
+reset, so every reset in the block is synchronous.
+
+The first stage takes a change of the pin at the next edge and the second
+stage passes it on at the edge after, so the domain's flops act on it at the
+third edge. A domain is therefore in reset from the third edge of its clock
+after the pin falls, and leaves it at the third edge after the pin rises. A
+pin that changes inside the first stage's setup window can take one edge
+more. In a gated domain the output falls just after the second edge, the
+ICG latches the force while the clock is low, and the third edge passes the
+gate as a full pulse. Until the third edge the domain runs on, so a port can
+still complete a transfer at any of the first three edges after its pin
+falls (a stream beat, for example).
+
+We synchronize the assertion because an asynchronous clear would drop the
+reset at any point of the clock period. The reset net reaches thousands of
+flops with a few hundred picoseconds of spread, so some flops would take the
+reset at one edge and others at the next. A stream beat could then be
+accepted with ``tdata`` already cleared and ``tvalid`` still 1, and an idle
+root gate could open at any phase of its clock and pass a truncated pulse.
+STA times neither path. With the synchronizer on the ungated clock both are
+ordinary paths from ``stage_q[1]``. Note that they start ahead of the clock
+tree below the root gate, so their hold check includes that tree's
+insertion delay (up to about 400 ps in core), which the reset net must
+cover.
+
+In test mode the force is off and the reset pin bypasses the synchronizer,
+so a pattern drives the domain's resets directly.
 
 Only control state takes the reset. In core the data registers (accumulator
 rows, solver operands and outputs, results and cycle counters) have none,
@@ -430,24 +480,42 @@ registers that do reset.
      - Effect on the other domains
    * - ``core_rst_n``
      - sequencer, solver, datapath, stream output, FIFO read sides
-     - aborts a capture and an alignment with no event, flushes both sides
-       of both FIFOs; a pending tap write or start stays pending in cfg,
-       and the tap table keeps its contents
+     - aborts a capture and an alignment with no event. A pending tap write
+       or start stays pending in cfg, and the tap table keeps its contents.
    * - ``tx_rst_n``
      - tx capture control, tx FIFO write side
-     - during a capture, aborts it with ``ERROR`` code 3 and flushes the
-       tx FIFO; during the tx wake-up it only delays the arming
+     - during a capture or its arm handshakes, aborts it with ``ERROR``
+       code 3. During the tx wake-up or the flush it only delays the arming.
    * - ``orx_rst_n``
      - orx capture control, obs FIFO write side
-     - during a capture, aborts it with ``ERROR`` code 3 and flushes the
-       obs FIFO
+     - during a capture or its arm handshakes, aborts it with ``ERROR``
+       code 3. During the flush it only delays the arming.
    * - ``cfg_rst_n``
      - registers, AXI4-Lite slave
-     - an alignment in progress runs to its end; its events are dropped
+     - an alignment in progress runs to its end, and its events are dropped
 
-Every reset must be held low for at least 10 orx periods (40.7 ns), so that
-the synchronizers of all four clocks see it. No port accepts a transfer while
-the logic behind it is in reset.
+A core, tx or orx reset also empties both sides of the FIFOs that its
+domain touches, because each FIFO side takes the other side's reset through
+two flops on its own clock. This works only while both clocks run. If the
+other side's clock is gated, that side keeps its old pointer. For example,
+a capture aborted by a tx reset leaves both obs FIFO pointers at the same
+nonzero count, and a later orx reset while core is idle sets the orx write
+pointer to zero but leaves core's read pointer where it was. Without the
+capture flush the next capture would read up to 15 old words from the store
+into the observation buffer ahead of its own samples. The flush before every capture makes each capture hold
+only its own samples, whatever resets came before it.
+
+Every reset must be held low for at least 10 orx periods (40.7 ns). The
+pin must be sampled low by its own synchronizer, which takes a little over
+one period of the domain's clock (4.07 ns for orx). A core reset must also
+reach the FIFO write sides through their two-flop reset synchronizers on the
+tx and orx clocks. The core synchronizer's output stays low for at least the
+pin's low time less one core period, and the orx flops need a little over
+one orx period to sample it, so the pin needs about 4.07 + 0.89 = 4.96 ns.
+A tx or orx reset reaches core through core flops and needs less. The
+40.7 ns minimum is eight times the longest of these, so one figure serves
+all four pins. No port accepts a transfer while the logic behind it is in
+reset.
 
 Top level and units
 -------------------
@@ -460,12 +528,12 @@ Top level and units
      - Contents
    * - ``tx_ingress``
      - tx, core
-     - arm handshake, trigger detect, trigger lag counter, 16 x 32
-       Gray-pointer FIFO, packer of four samples per 128-bit word
+     - arm and flush handshakes, trigger detect, trigger lag counter,
+       16 x 32 Gray-pointer FIFO, packer of four samples per 128-bit word
    * - ``obs_ingress``
      - orx, core
-     - arm handshake, synchronized trigger level, start offset, 8 x 32
-       Gray-pointer FIFO
+     - arm and flush handshakes, synchronized trigger level, start offset,
+       8 x 32 Gray-pointer FIFO
    * - ``tx_buffer``
      - core
      - 8 x ``fakeram_256x128`` (bank = word[10:8]), bank-pair select, final
