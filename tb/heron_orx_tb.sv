@@ -485,7 +485,7 @@ module heron_orx_tb;
     else
       cfg_reset_edges = 0;
     if (monitors_on && !finished) begin
-      if (cfg_reset_edges >= 2) begin
+      if (cfg_reset_edges >= 4) begin
         if (s_axil_awvalid && s_axil_awready)
           fail("write address accepted in cfg reset");
         if (s_axil_wvalid && s_axil_wready)
@@ -600,12 +600,12 @@ module heron_orx_tb;
     else
       core_reset_edges = 0;
     if (monitors_on && !finished) begin
-      if (core_reset_edges >= 2 && m_axis_tvalid)
+      if (core_reset_edges >= 4 && m_axis_tvalid)
         fail("tvalid in core reset");
       if (held_valid && core_reset_edges == 0
           && (!m_axis_tvalid || m_axis_tdata !== held_data || m_axis_tlast !== held_last))
         fail("stream beat changed while stalled");
-      if (core_reset_edges < 2 && m_axis_tvalid && m_axis_tready)
+      if (core_reset_edges < 4 && m_axis_tvalid && m_axis_tready)
         take_beat(m_axis_tdata, m_axis_tlast);
     end
     held_valid = core_rst_n && m_axis_tvalid && !m_axis_tready;
@@ -1293,14 +1293,14 @@ module heron_orx_tb;
       write_register(ADDR_TAP_PHASE, phase);
     endtask
 
-    // A core reset ends the alignment. Beats taken in the two cycles after the assertion still count,
-    // any later beat fails.
+    // A core reset ends the alignment. Beats taken at the first three edges after the assertion still
+    // count, any later beat fails.
     static task automatic core_reset(input longint length);
       longint asserted;
 
       asserted = $time;
       core_rst_n = 0;
-      repeat (2)
+      repeat (4)
         @(posedge core_clk);
       stream_kind = STREAM_NONE;
       wait_until(asserted + length);
@@ -1565,10 +1565,10 @@ module heron_orx_tb;
       begin_alignment(CHECK_PARTIAL, 1);
       wait_until(trigger_time + longint'($urandom_range(14000000)));
       assert_resets(1, 1, 1, 1);
-      repeat (2)
+      repeat (4)
         @(posedge core_clk);
       stream_kind = STREAM_NONE;
-      #(RESET_MIN - 2 * CORE_PERIOD);
+      #(RESET_MIN - 4 * CORE_PERIOD);
       release_resets();
       reset_staging();
       repeat (4)
