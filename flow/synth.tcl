@@ -27,8 +27,7 @@ splitnets
 yosys rename -wire -move-to-cell t:\$_*FF*
 
 # Flops map to DFFHQN only, because the scan swap to SDFH must keep the
-# function and SDFH has no Q output. The reset synchronizers' asynchronous
-# clear lands on DFFASRHQNx1, which has no scan twin and stays unscanned.
+# function and SDFH has no Q output.
 dfflibmap -liberty $::env(FLOP_LIB) {*}[concat {*}[lmap cell $flop_dont_use {list -dont_use $cell}]]
 opt -purge
 
