@@ -958,8 +958,9 @@ gates are open while:
      - the sequencer is busy, ``START`` or a tap write is pending in cfg, or
        ``core_rst_n`` is asserted
    * - tx
-     - tx is in its arm handshake, armed or capturing, core's tx wake level
-       reads 1 after its two synchronizer flops, or ``tx_rst_n`` is asserted
+     - tx is in its arm or flush handshake, armed or capturing, core's tx
+       wake level reads 1 after its two synchronizer flops, or ``tx_rst_n``
+       is asserted
    * - orx, cfg
      - always (not gated)
 

@@ -145,7 +145,7 @@ module tx_ingress (
 
   // The gate must stay open until every level here has settled back to idle,
   // or the next capture would start from a stale synchronizer.
-  assign tx_busy = running_q || arm_seen || armed_q || first_seen;
+  assign tx_busy = running_q || arm_seen || armed_q || first_seen || flush_seen || flushed_q;
 
   // Flush
   // The write side stays empty while the request is seen here. The read side
