@@ -1,9 +1,9 @@
 # Heron-ORX functional mode exceptions
 
 # Resets
-# Each reset is asserted asynchronously and released through its domain's
-# two-flop synchronizer. We bound each to one period of its own clock and
-# drop hold.
+# Each reset pin is asynchronous to its clock and enters through its
+# domain's two-flop synchronizer, for assertion and release alike. We bound
+# each to one period of its own clock and drop hold.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 1017.253 -ignore_clock_latency -from [get_ports tx_rst_n]
 set_max_delay 4069.010 -ignore_clock_latency -from [get_ports orx_rst_n]

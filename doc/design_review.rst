@@ -109,7 +109,8 @@ requirement was eased. Bench runs are named by their plusargs
        delay cycled around a half-phase truth.
      - medium
      - Steps are added to the delay the pass used. Convergence is an
-       unchanged phase and a small gain step.
+       unchanged phase and a small gain step, or a phase that returns to the
+       one before (see R20).
      - bench run ``test=gain_phase`` (case ``half_phase``), model cases
    * - R13
      - The 350 ps insertion split did not close at SS with an LVT tree.
@@ -122,11 +123,12 @@ requirement was eased. Bench runs are named by their plusargs
      - Reset synchronizers on the ungated clock launched 270 ps ahead of
        their loads.
      - high
-     - Reset synchronizers sit behind the root gate and force it open.
-       Only the OCC counter and the ``scan_en`` and wake synchronizers run
-       ungated, and drive only the gate.
-     - skew script (reports ungated root flops apart) and four-state reset
-       simulation, both still to be written
+     - First fixed by moving the synchronizers behind the root gate. R16
+       moved them back to the ungated clock, because only there can they
+       sample assertion too. The early launch is now a hold check on the
+       reset nets, which the flow repairs like any other.
+     - skew script (reports ungated root flops apart), four-state reset
+       simulation (``tests/reset``), hold at SS and FF after the tree
    * - R15
      - The core area formula left out taps and the scan swap, so the start
        was 55.5%.
@@ -134,3 +136,60 @@ requirement was eased. Bench runs are named by their plusargs
      - Core area from the cell area after the scan swap, plus taps and
        macros, over 0.54, measured at floorplan.
      - CI floorplan and scan check (``make check``)
+   * - R16
+     - A reset pin falling just before a core edge reached the synchronous
+       resets of thousands of flops and the root gate's enable at once, with
+       no clock edge in between. Part of an output beat could clear while
+       ``tvalid`` stayed high, and an idle domain's gate could open at any
+       phase. RTL simulation and STA both missed it.
+     - high
+     - The reset synchronizer samples the pin on the ungated clock for
+       assertion as well as release, so its output moves only at a clock
+       edge. It alone drives the gate force and the domain's resets.
+     - OCC simulation (``tests/occ``), each reset pin at 56 phases against
+       an idle root; bench run ``test=resets_alone`` (core reset 25 ps
+       before an edge in the middle of a checked packet)
+   * - R17
+     - After an aborted capture both FIFO sides stood at the same non-zero
+       count. A later reset of one side, with the other side's clock gated,
+       left the pointers unequal, so the next capture began with old
+       samples. The case as first put (a sample left in the other FIFO at
+       the abort itself) does not occur, because core drains both FIFOs
+       until both acknowledges have fallen.
+     - high
+     - A flush handshake on one level empties both FIFOs and the packer
+       before every arm, and orx is armed only after it completes.
+     - bench run ``test=resets_alone`` (tx and orx resets at four phases of
+       the orx cycle, each followed by a checked pass), control unit smoke
+       runs with late aborts
+   * - R18
+     - With the feedback missing, a refused fit might still have sent an
+       output pass built on another chain's gain, or an engine might have
+       waited for a packet that never comes.
+     - medium
+     - Already in the plan: a refused solve ends the alignment with the
+       error status and ``irq`` and skips the output pass. The interface
+       now tells the engine not to wait for a packet after an error.
+     - bench run ``test=errors`` (``orx_data`` held at 0: error code,
+       one ``irq``, no beat)
+   * - R19
+     - Samples whose taps fell outside the transmit buffer were streamed
+       with a zero model half, so the engine would adapt on them. With four
+       taps only a final delay between 0.5 and 1.5 samples keeps all 2,048.
+     - high
+     - The output pass sends only the samples whose taps lie inside the
+       buffer, a contiguous run, and ``tlast`` marks the last one. The
+       packet length varies (at least 1,023 beats at the delay clamp).
+     - every bench run checks the length against the taps-inside rule at
+       the final ``DELAY``; model cases ``edge_low``, ``edge_high``,
+       ``phase_0``
+   * - R20
+     - Tap rounding can make the phase alternate between two neighbours,
+       so a chain whose true delay lies near a rounding boundary was never
+       reported as converged.
+     - medium
+     - Convergence is also accepted when the new phase is one step from
+       the phase used and equals the phase of the pass before, with the
+       gain step under its threshold.
+     - model case ``phase_flip`` in bench run ``test=phases``, solver unit
+       test

@@ -46,11 +46,13 @@ module gray_fifo_tb #(
   ) u_fifo (
     .wr_clk       (wr_clk),
     .wr_rst_n     (wr_rst_n),
+    .wr_clear     (1'b0),
     .wr_en        (wr_en),
     .wr_data      (wr_data),
     .wr_full      (wr_full),
     .rd_clk       (rd_clk),
     .rd_rst_n     (rd_rst_n),
+    .rd_clear     (1'b0),
     .rd_en        (rd_en),
     .rd_data      (rd_data),
     .rd_empty     (rd_empty),
