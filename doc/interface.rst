@@ -340,8 +340,10 @@ observation sample whose filter taps lie inside the transmit buffer at the
 final delay, in sample order, and ``m_axis_tlast`` is set on its last beat
 only. Samples outside the buffer can only sit at the start or the end of the
 2,048, so the packet is one contiguous run of samples. Its length depends
-on the final delay and is not signalled in any other way. The adaptation engine must therefore take the
-end of the packet from ``m_axis_tlast`` and must not count beats. With the
+on the final delay and is not signalled in any other way. The adaptation
+engine must therefore take the end of the packet from ``m_axis_tlast`` and
+must not count beats. An alignment that ends with ``IRQ_STATUS.ERROR`` sends
+no packet at all, so the engine must not wait for one after an error. With the
 default 4 taps the packet is complete only when ``DELAY`` lies from 0xFE00
 to 0x1FDFF (0.992 to 1.992 samples), and a final delay of 3 samples, for
 example, gives 2,047 beats. The formula is in the specification's
