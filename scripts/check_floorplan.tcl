@@ -177,14 +177,17 @@ if {[llength $tx_banks] == 8} {
 }
 if {[llength $obs_banks] == 8} {
     check_pairs $obs_banks observation 0.0
+    # Banks move by up to a track pitch and a site to put their pins on
+    # the tracks, so flush means within one row of the edge.
     set south_ok 1
     foreach inst $obs_banks {
-        if {[[$inst getBBox] yMin] != [$core yMin]} {
+        if {[um [expr {[[$inst getBBox] yMin] - [$core yMin]}]] >= 0.27} {
             set south_ok 0
         }
     }
     set west [lindex [lsort -command by_x $obs_banks] 0]
-    result [expr {$south_ok && [[$west getBBox] xMin] == [$core xMin]}] "observation banks flush with the south-west corner"
+    set west_ok [expr {[um [expr {[[$west getBBox] xMin] - [$core xMin]}]] < 0.27}]
+    result [expr {$south_ok && $west_ok}] "observation banks flush with the south-west corner"
 }
 if {[llength $tables] == 1} {
     set box [[lindex $tables 0] getBBox]
