@@ -39,12 +39,19 @@ set_output_delay {*}$outside($port_clock(axil)) -max 890 $axil_outputs
 set_output_delay {*}$outside($port_clock(axil)) -min 0 $axil_outputs
 
 # Resets
-# In func the resets are asynchronous and have no budget. In test mode they
-# bypass their synchronizers and the tester drives them against shift_clk.
+# In func each reset pin is asynchronous data to the first stage of its own
+# domain's synchronizer. It has no budget: the input delay of 0 against that
+# clock only gives the path a start, and exceptions_func.sdc bounds it to one
+# period. In test mode the pins bypass their synchronizers and the tester
+# drives them against shift_clk.
+set resets [get_ports {core_rst_n tx_rst_n orx_rst_n cfg_rst_n}]
 if {$port_clock(reset) ne ""} {
-    set resets [get_ports {core_rst_n tx_rst_n orx_rst_n cfg_rst_n}]
     set_input_delay {*}$outside($port_clock(reset)) -max 4000 $resets
     set_input_delay {*}$outside($port_clock(reset)) -min 0 $resets
+} else {
+    foreach {port clock} {core_rst_n core_clk tx_rst_n tx_clk orx_rst_n orx_clk cfg_rst_n cfg_clk} {
+        set_input_delay {*}$outside($clock) 0 [get_ports $port]
+    }
 }
 
 # Scan chain ends (south)
