@@ -100,3 +100,12 @@ detailed routing yet, so DRC counts are not available.
      - -302
      - +11.4 (SS and FF)
      - ``r08_pin_channels.rst``
+   * - r09
+     - RTL of ``c05d6a8``, flow of ``c3fd985``
+     - macros on the track grid; first detailed-route pass clean of DRT-0255 (17,388 violations), stopped in the second
+     - 74,281 (with taps)
+     - 53.96% (start)
+     - +10.5 (SS, after the tree and repair); -132.9 placed
+     - 0; -7,363 placed
+     - -7.1 (SS and FF, 3 endpoints)
+     - ``r09_track_grid.rst``
