@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 DESIGN      ?= heron_orx
 DESIGN_JSON ?= design.json
-THREADS     ?= 4
+THREADS     ?= 8
 BUILD       ?= build/$(DESIGN)
 SIGNOFF_TOML ?= signoff/$(DESIGN).toml
 
