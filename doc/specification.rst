@@ -893,7 +893,7 @@ Scan
 ----
 
 There are 16 scan chains, and every chain holds flops of one clock domain
-only. The lengths below were measured after stitching in run r07.
+only. The lengths below were measured after stitching in run r10.
 
 .. list-table::
    :header-rows: 1
@@ -904,22 +904,22 @@ only. The lengths below were measured after stitching in run r07.
      - Flops per chain
    * - core
      - 0 to 11
-     - 6,344
-     - 528 or 529
+     - 6,412
+     - 534 or 535
    * - cfg
      - 12 and 13
      - 672
      - 336
    * - tx
      - 14
-     - 606
-     - 606
+     - 609
+     - 609
    * - orx
      - 15
-     - 350
-     - 350
+     - 353
+     - 353
 
-The tx chain is the longest, so a load at 100 MHz takes 6.06 us.
+The tx chain is the longest, so a load at 100 MHz takes 6.09 us.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Flops are swapped to
 ``SDFHx1`` after the floorplan and stitched by location after global
