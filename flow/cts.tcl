@@ -57,9 +57,18 @@ foreach inst [$block getInsts] {
 if {[llength $roots] != 4} {
     flow_fail "expected four tree roots, found [llength $roots]: $roots"
 }
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -clk_nets $roots
 
-# A leaf buffer drives flop clock pins behind a root gate
+# Clusters of up to 30 flops on a BUFx12 take one level off the core tree,
+# which had six levels above clusters of 20 on a BUFx8.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $roots \
+    -sink_clustering_enable -sink_clustering_buffer $cts_sink_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A clock net behind a root gate
 proc behind_gate {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set output [$net getFirstOutput]
@@ -75,63 +84,6 @@ proc behind_gate {net} {
     }
     return 0
 }
-
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-        continue
-    }
-    set drives_flops 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match {[SD]DF*} [[[$iterm getInst] getMaster] getName]]} {
-            set drives_flops 1
-            break
-        }
-    }
-    if {$drives_flops && [behind_gate $net] && [flow_net_domain $net] eq "core"} {
-        lappend leaves $inst
-    }
-}
-if {[llength $leaves] == 0} {
-    flow_fail "no leaf buffer of the core tree found"
-}
-
-# SRAM clock buffers
-# Each SRAM gets a buffer beside its clock pin, fed from the net above the
-# nearest leaf buffer. Its 25 fF pin on a leaf net made it arrive about
-# 100 ps after the flops.
-set index 0
-foreach macro $macros {
-    set pin [[$macro findITerm clk] getBBox]
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        set box [$leaf getBBox]
-        set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clkbuf_$index"]
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block "sram_clknet_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$macro findITerm clk] connect $net
-    $buffer setLocation [$pin xMin] [$pin yMin]
-    $buffer setPlacementStatus PLACED
-    incr index
-}
-detailed_placement -max_displacement $dpl_max_displacement
-
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Mean clock arrival at the flops and SRAMs of a domain, at the slow corner
 proc mean_arrival {domain} {
@@ -158,6 +110,181 @@ proc mean_arrival {domain} {
     }
     expr {$sum / $count}
 }
+
+# Core tree buffers by depth below the root gate
+set core_gate [$block findInst u_core_root.u_gate.u_icg]
+if {$core_gate eq "NULL"} {
+    flow_fail "no core root gate"
+}
+set tree_buffers {}
+set pending [list [[$core_gate findITerm GCLK] getNet] 1]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net depth]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        # dummy loads have no output net
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        dict lappend tree_buffers $depth $inst
+        lappend pending $output [expr {$depth + 1}]
+    }
+}
+set core_target [mean_arrival core]
+
+# SRAM clock feeds
+# Each SRAM gets a buffer at its clock pin, fed by a chain of repeaters from
+# a tap buffer that sits beside a tree buffer and shares its input. The chain
+# runs along x at the tap's height and then along y at the pin, which lies on
+# a channel. Hung directly on a leaf's input net, the SRAMs came last and
+# their long wires slowed the leaves around them.
+proc build_feed {index group beside} {
+    global block sram_tap_buffer sram_repeater sram_clock_buffer sram_repeater_span
+    lassign [group_point $group] x1 y1
+    lassign [$beside getLocation] x0 y0
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set span [expr {round($sram_repeater_span * [$block getDbUnitsPerMicron])}]
+    set stages [expr {max(1, int(ceil(double($length) / $span)))}]
+    set cells {}
+    set net [[$beside findITerm A] getNet]
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set along [expr {$length * $stage / $stages}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+        }
+        set master $sram_repeater
+        if {$stage == 0} {
+            set master $sram_tap_buffer
+        } elseif {$stage == $stages} {
+            set master $sram_clock_buffer
+        }
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sram_clkbuf_${index}_$stage"]
+        set output [odb::dbNet_create $block "sram_clknet_${index}_$stage"]
+        $output setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend cells $cell
+        set net $output
+    }
+    foreach macro $group {
+        [$macro findITerm clk] connect $net
+    }
+    return $cells
+}
+
+proc remove_feed {group cells} {
+    foreach macro $group {
+        [$macro findITerm clk] disconnect
+    }
+    foreach cell $cells {
+        set net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+}
+
+# Middle of the clock pins of a group
+proc group_point {group} {
+    set x 0
+    set y 0
+    foreach macro $group {
+        set box [[$macro findITerm clk] getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+    }
+    list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+}
+
+proc nearest {insts point} {
+    lassign $point px py
+    set best ""
+    set best_distance 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# SRAM pairs
+# Banks stand in pairs with their clock pins a channel apart, so the two
+# SRAMs of a pair share one feed. That halves the taps on the tree.
+set groups {}
+set left $macros
+while {[llength $left] > 0} {
+    set left [lassign $left first]
+    set group [list $first]
+    lassign [group_point $group] x y
+    foreach macro $left {
+        lassign [group_point [list $macro]] mx my
+        if {abs($mx - $x) + abs($my - $y) <= $sram_pair_distance * [$block getDbUnitsPerMicron]} {
+            lappend group $macro
+            set left [lsearch -all -inline -not -exact $left $macro]
+            break
+        }
+    }
+    lappend groups $group
+}
+
+# Tap depth
+# Every group is tried beside the nearest tree buffer of each depth in
+# sram_tap_depths, all groups at once, and keeps the feed whose latest SRAM
+# arrival is closest to the mean of the core flops.
+proc latest_arrival {group} {
+    set latest 0.0
+    foreach macro $group {
+        set latest [expr {max($latest, [get_property [sta::find_pin "[$macro getName]/clk"] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+set trials {}
+foreach depth $sram_tap_depths {
+    if {![dict exists $tree_buffers $depth]} {
+        flow_fail "the core tree has no buffers at depth $depth"
+    }
+    set feeds {}
+    set index 0
+    foreach group $groups {
+        set beside [nearest [dict get $tree_buffers $depth] [group_point $group]]
+        lappend feeds $group [build_feed $index $group $beside]
+        incr index
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach {group cells} $feeds {
+        set arrival [latest_arrival $group]
+        dict lappend trials $index [list [expr {abs($arrival - $core_target)}] $depth $arrival]
+        remove_feed $group $cells
+        incr index
+    }
+}
+
+set lines {}
+set index 0
+foreach group $groups {
+    lassign [lindex [lsort -real -index 0 [dict get $trials $index]] 0] miss depth arrival
+    set cells [build_feed $index $group [nearest [dict get $tree_buffers $depth] [group_point $group]]]
+    set names [lmap macro $group {$macro getName}]
+    lappend lines [format "SRAM feed %s: tap depth %d, %d buffers, trial arrival %.1f ps" [join $names ", "] $depth [llength $cells] $arrival]
+    incr index
+}
+detailed_placement -max_displacement $dpl_max_displacement
+estimate_parasitics -placement
 
 # cfg latency match
 # cfg and core share a PLL at 2:1, so their crossing registers see each
@@ -199,7 +326,7 @@ while {$core_mean - $cfg_mean > $cfg_match_ps && $added < $cfg_delay_cells_max} 
     estimate_parasitics -placement
     set cfg_mean [mean_arrival cfg]
 }
-set lines [list [format "core mean arrival %.1f ps  cfg mean arrival %.1f ps  delay cells %d" $core_mean $cfg_mean $added]]
+lappend lines [format "core mean arrival %.1f ps  cfg mean arrival %.1f ps  delay cells %d" $core_mean $cfg_mean $added]
 
 # Constraints again, so that port budgets count from the built tree
 flow_read_sdc $::env(SDC_FUNC)

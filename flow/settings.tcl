@@ -63,8 +63,16 @@ set place_timing_driven 0
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_sink_buffer BUFx12_ASAP7_75t_SL
+set cts_cluster_size 30
+set cts_cluster_diameter 60
 set cts_wire_layer M5
-set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+set sram_tap_buffer BUFx4_ASAP7_75t_SL
+set sram_repeater BUFx12_ASAP7_75t_SL
+set sram_repeater_span 60
+set sram_pair_distance 15
+set sram_tap_depths {2 3 4 5 6}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set insertion_target_ps 350
 set skew_target_ps 80
