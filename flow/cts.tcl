@@ -58,7 +58,7 @@ if {[llength $roots] != 4} {
     flow_fail "expected four tree roots, found [llength $roots]: $roots"
 }
 
-# Clusters of up to 30 flops on a BUFx12 take one level off the core tree,
+# Clusters of up to 25 flops on a BUFx12 take one level off the core tree,
 # which had six levels above clusters of 20 on a BUFx8.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $roots \
     -sink_clustering_enable -sink_clustering_buffer $cts_sink_buffer \

@@ -64,8 +64,8 @@ set place_timing_driven 0
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_sink_buffer BUFx12_ASAP7_75t_SL
-set cts_cluster_size 30
-set cts_cluster_diameter 60
+set cts_cluster_size 25
+set cts_cluster_diameter 50
 set cts_wire_layer M5
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL
 set sram_tap_buffer BUFx4_ASAP7_75t_SL
