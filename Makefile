@@ -71,7 +71,7 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan grid place cts_trial cts route finish gds reports picture check check_damaged clock_area check_clock_damaged own_checks signoff ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial cts route finish gds reports picture final_picture check check_damaged clock_area check_clock_damaged own_checks signoff ci clean FORCE
 FORCE:
 
 all: grid reports cts_trial
@@ -179,6 +179,10 @@ picture: $(BUILD)/3_place.odb
 	@PICTURE_DB=$(BUILD)/3_place.odb PICTURE_DUMP=$(BUILD)/reports/layout_dump.txt \
 	  $(OPENROAD) -exit -no_init scripts/layout_dump.tcl > $(BUILD)/logs/picture.log 2>&1
 	@$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/reports/layout_dump.txt $(BUILD)/reports/layout.png
+
+# Picture of the final GDS, for the README
+final_picture: $(BUILD)/6_final.gds
+	@$${PYTHON_EXE:-python3} scripts/gds_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/layout_final.png 1200
 
 # Floorplan and scan check
 check: $(BUILD)/3_place.odb
