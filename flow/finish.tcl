@@ -9,8 +9,13 @@ flow_set_layers
 
 # Fill
 # Only plain fillers go in after routing, since the decap cells carry M1
-# shapes that can break spacing to the routed wires.
-filler_placement $fill_cells
+# shapes that can break spacing to the routed wires. A filler's implant must
+# match its neighbours', so every Vt flavour is offered.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 flow_check_supply
