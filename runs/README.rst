@@ -4,8 +4,9 @@ Runs
 One row for every run that decided something. Timing is setup at SS with
 5% OCV and the uncertainty of the constraints, after global and detailed
 placement with placement parasitics, and hold at the same corner, unless the stage says
-otherwise. Cells are standard cells without taps. No run has finished
-detailed routing yet, so DRC counts are not available.
+otherwise. Cells are standard cells without taps. Run r10 is the first to
+finish detailed routing, and its figures after routing come from the
+sign-off command on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,21 @@ detailed routing yet, so DRC counts are not available.
      - 0; -7,363 placed
      - -7.1 (SS and FF, 3 endpoints)
      - ``r09_track_grid.rst``
+   * - r10
+     - commit ``9fd7814`` (RTL after the second review), finished at ``224745a``
+     - routed with no violation, fill, GDS, full sign-off
+     - 74,153
+     - 53.83% (start), 55.17% (final)
+     - -72.8 (sign-off, SS, func and capture); -166.4 placed
+     - -889 (flow, final)
+     - +3.8 func, -0.7 capture (sign-off, FF)
+     - ``r10_first_signoff.rst``
+   * - r11
+     - commit ``0d76df7`` (new core tree), placement of r10
+     - tree, hold repair, global route; stopped in the first detailed-route pass
+     -
+     - 53.83% (start)
+     - +11.1 (SS, after the tree and repair); -65.0 after global route
+     -
+     - +14.3 (SS and FF, after hold repair)
+     - ``r10_first_signoff.rst``
