@@ -26,6 +26,37 @@ synth -top $top -run fine:check -noabc
 splitnets
 yosys rename -wire -move-to-cell t:\$_*FF*
 
+# A register that drives an output port directly takes the port's name, as
+# in s_axil_rdata[26]. Extracted parasitics then name the port net's nodes
+# like the register's pins (s_axil_rdata[26]:6), and a SPEF reader takes them
+# for the register. Such registers become s_axil_rdata_q[26]; rename stops
+# the run if that name is taken.
+yosys tee -q -o $out/reports/synth_ports.txt select -list $top/o:*
+yosys tee -q -o $out/reports/synth_cells.txt select -list $top/c:*
+proc read_names {path} {
+    set file [open $path]
+    set names {}
+    foreach line [split [string trim [read $file]] \n] {
+        lappend names [string range $line [expr {[string first / $line] + 1}] end]
+    }
+    close $file
+    return $names
+}
+set output_ports [read_names $out/reports/synth_ports.txt]
+if {[llength $output_ports] == 0} {
+    error "no output ports listed"
+}
+yosys cd $top
+set renamed 0
+foreach cell [read_names $out/reports/synth_cells.txt] {
+    if {[regexp {^([^\[]+)(\[[0-9]+\])?$} $cell -> base index] && $base in $output_ports} {
+        yosys rename $cell "${base}_q$index"
+        incr renamed
+    }
+}
+yosys cd ..
+puts "registers renamed away from port names: $renamed"
+
 # Flops map to DFFHQN only, because the scan swap to SDFH must keep the
 # function and SDFH has no Q output.
 dfflibmap -liberty $::env(FLOP_LIB) {*}[concat {*}[lmap cell $flop_dont_use {list -dont_use $cell}]]
