@@ -294,6 +294,17 @@ proc flow_pin_constraints {} {
     }
 }
 
+# repair_design with scan_en free
+# func holds scan_en at 0, and the repair leaves a constant net alone, so
+# run r10 signed off with scan_en unbuffered on 7,975 SE pins (268 ns of
+# slew). The case is lifted for the repair and set again after it.
+proc flow_repair_design {} {
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    repair_design
+    set_case_analysis 0 $port
+}
+
 # Worst setup and hold slack over the loaded corners, in ps
 proc flow_slack_summary {} {
     format "setup WNS %8.1f ps  TNS %10.1f ps  %5d failing  hold WNS %7.1f ps  %5d failing" \

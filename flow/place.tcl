@@ -52,10 +52,20 @@ if {!$place_timing_driven} {
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+flow_repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$flop_vt_tag/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$flop_vt_tag/H
 
+detailed_placement -max_displacement $dpl_max_displacement
+estimate_parasitics -placement
+set lines [list "placed     [flow_slack_summary]"]
+
+# Setup repair on the placed design
+# Synthesis maps for an ideal load and leaves most logic in RVT. On the
+# placed netlist of run r11 a setup repair took func from -166.4 ps to
+# +5.8 ps in 80 s, almost all of it by Vt swaps, which the tree stage would
+# otherwise do later.
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 detailed_placement -max_displacement $dpl_max_displacement
 optimize_mirroring
 check_placement -verbose
@@ -66,6 +76,9 @@ flow_check_supply
 flow_check_constraints func
 
 estimate_parasitics -placement
+lappend lines "repaired   [flow_slack_summary]"
+flow_write_report place.txt [join $lines \n]
+puts [join $lines \n]
 report_worst_slack -max
 report_tns
 

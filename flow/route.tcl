@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/lib.tcl
 
 flow_read_db_corners $build_dir/4_cts.odb
 set ::clock_tree_built 1
-flow_read_sdc $::env(SDC_FUNC)
 flow_set_layers
 flow_dont_use
 
@@ -15,14 +14,17 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 write_db $build_dir/5_1_grt.odb
 
+# The constraints follow the parasitics, since the port budgets count from
+# the mean clock arrival that they give.
 estimate_parasitics -global_routing
+flow_read_sdc $::env(SDC_FUNC)
 set lines [list "after global route  [flow_slack_summary]"]
 
 # Hold repair on global-route parasitics
 # Setup is left to the tree stage, since a repair with both corners loaded
 # hardly moves at this size. Hold cells are free for this repair only.
 global_route -start_incremental
-repair_design
+flow_repair_design
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps
 set_dont_use [get_lib_cells $hold_cells]
