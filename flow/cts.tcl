@@ -43,6 +43,10 @@ proc build_trunk {port} {
 }
 build_trunk core_clk
 build_trunk tx_clk
+# shift_clk reaches the four test muxes across the die. With the port's own
+# driver on that wire the muxes saw 0.40 to 0.46 ns of slew in run r10, and
+# the sign-off found the port with no buffer ahead of its logic.
+build_trunk shift_clk
 
 # Trees below the root gates of core and tx and the test muxes of orx and cfg
 set roots {}
@@ -379,6 +383,134 @@ while {$core_mean - $cfg_mean > $cfg_match_ps && $added < $cfg_delay_cells_max} 
 }
 lappend lines [format "core mean arrival %.1f ps  cfg mean arrival %.1f ps  delay cells %d" $core_mean $cfg_mean $added]
 
+# OCC flops behind delay cells
+# The OCC counter and the scan_en synchronizers of core and tx run on the
+# raw clock ahead of the test mux, about 40 ps from the pin, while the port
+# budgets count from the mean arrival at the port registers behind the root
+# gate. In run r10 the pulse-count registers sat 242 ps (core) and 170 ps
+# (tx) early. The whole raw-clock group goes behind one buffer with delay
+# cells ahead of it, so that its paths among themselves keep their timing,
+# until it arrives within the last step's threshold of that mean.
+proc name_matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Clock pins of the flops, by instance name
+proc clock_pins {} {
+    set pins {}
+    foreach pin [get_pins -quiet */CLK] {
+        dict set pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+    }
+    return $pins
+}
+
+# Flops of a domain that take an input port or drive an output port, the
+# clock ports and test controls left out
+proc port_registers {domain} {
+    set registers {}
+    foreach port [get_ports *] {
+        if {[name_matches [get_full_name $port] $::occ_reference_skip]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            set pins [all_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [all_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[string match {[SD]DF*} [[$inst getMaster] getName]] && [flow_clock_domain $inst] eq $domain} {
+                dict set registers [$inst getName] $inst
+            }
+        }
+    }
+    dict values $registers
+}
+
+proc latest_clock_arrival {insts} {
+    set pins [clock_pins]
+    set latest 0.0
+    foreach inst $insts {
+        set latest [expr {max($latest, [get_property [dict get $pins [$inst getName]] arrival_max_rise])}]
+    }
+    return $latest
+}
+
+foreach domain {core tx} {
+    set group {}
+    foreach inst [$block getInsts] {
+        if {[name_matches [string map {\\ {}} [$inst getName]] [dict get $occ_group_cells $domain]]} {
+            lappend group $inst
+        }
+    }
+    if {[llength $group] == 0} {
+        flow_fail "no OCC flops found in $domain"
+    }
+    set references {}
+    foreach inst [port_registers $domain] {
+        if {[lsearch -exact $group $inst] < 0} {
+            lappend references $inst
+        }
+    }
+    if {[llength $references] == 0} {
+        flow_fail "no port registers found in $domain"
+    }
+    set pins [clock_pins]
+    set sum 0.0
+    foreach inst $references {
+        set sum [expr {$sum + [get_property [dict get $pins [$inst getName]] arrival_max_rise]}]
+    }
+    set target [expr {$sum / [llength $references]}]
+    set raw [[[lindex $group 0] findITerm CLK] getNet]
+    foreach inst $group {
+        if {[[$inst findITerm CLK] getNet] ne $raw} {
+            flow_fail "the OCC flops of $domain do not share one clock net"
+        }
+    }
+    # the group's own buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $occ_buffer] "${domain}_occ_clk_buffer"]
+    set output [odb::dbNet_create $block "${domain}_occ_clk"]
+    $output setSigType CLOCK
+    foreach inst $group {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $raw
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[lindex $group 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    detailed_placement -max_displacement $dpl_max_displacement
+    estimate_parasitics -placement
+    set arrival [latest_clock_arrival $group]
+    set added 0
+    foreach {cell threshold} $occ_delay_steps {
+        while {$target - $arrival > $threshold && $added < $occ_delay_cells_max} {
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${domain}_occ_clk_delay_$added"]
+            set net [odb::dbNet_create $block "${domain}_occ_clk_delay_$added"]
+            $net setSigType CLOCK
+            set input [[$buffer findITerm A] getNet]
+            [$buffer findITerm A] disconnect
+            [$delay findITerm A] connect $input
+            [$delay findITerm Y] connect $net
+            [$buffer findITerm A] connect $net
+            $delay setLocation {*}[$buffer getLocation]
+            $delay setPlacementStatus PLACED
+            incr added
+            detailed_placement -max_displacement $dpl_max_displacement
+            estimate_parasitics -placement
+            set arrival [latest_clock_arrival $group]
+        }
+    }
+    lappend lines [format "%s OCC flops: %d, arrival %.1f ps against a port-register mean of %.1f ps (%d registers), delay cells %d" \
+        $domain [llength $group] $arrival $target [llength $references] $added]
+}
+
 # Constraints again, so that port budgets count from the built tree
 flow_read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
@@ -389,7 +521,7 @@ write_db $build_dir/4_1_tree.odb
 # Setup is repaired with the slow corner alone. With both corners loaded the
 # same repair made no progress in 20 minutes. Hold follows in a session of
 # its own.
-repair_design
+flow_repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 detailed_placement -max_displacement $dpl_max_displacement
 optimize_mirroring

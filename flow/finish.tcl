@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/lib.tcl
 
 flow_read_db_corners $build_dir/5_route.odb
 set ::clock_tree_built 1
-flow_read_sdc $::env(SDC_FUNC)
 flow_set_layers
 
 # Fill
@@ -33,6 +32,9 @@ write_spef $build_dir/6_final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/6_final.spef
 }
+# The constraints follow the parasitics, since the port budgets count from
+# the mean clock arrival that they give.
+flow_read_sdc $::env(SDC_FUNC)
 lappend lines "final  [flow_slack_summary]"
 flow_write_report finish.txt [join $lines \n]
 flow_write_report final_paths.txt [flow_capture {

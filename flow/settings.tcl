@@ -79,6 +79,14 @@ set skew_target_ps 80
 set cfg_delay_cell HB4xp67_ASAP7_75t_R
 set cfg_match_ps 20
 set cfg_delay_cells_max 24
+# The raw-clock flops of the core and tx roots (OCC counter and scan_en
+# synchronizers), and the cells that delay them to the port-register mean:
+# coarse steps while more than 120 ps short, then fine ones.
+set occ_group_cells {core {u_core_root.occ_* u_core_root.se_*} tx {u_tx_root.occ_* u_tx_root.se_*}}
+set occ_reference_skip {*_clk scan_en test_mode scan_in* scan_out* *_rst_n}
+set occ_buffer BUFx4_ASAP7_75t_SL
+set occ_delay_steps {HB4xp67_ASAP7_75t_R 120 BUFx2_ASAP7_75t_R 15}
+set occ_delay_cells_max 16
 
 # Repair after the tree and after global route, in ps
 set setup_margin_ps 10
