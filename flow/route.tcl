@@ -20,11 +20,14 @@ estimate_parasitics -global_routing
 flow_read_sdc $::env(SDC_FUNC)
 set lines [list "after global route  [flow_slack_summary]"]
 
-# Hold repair on global-route parasitics
-# Setup is left to the tree stage, since a repair with both corners loaded
-# hardly moves at this size. Hold cells are free for this repair only.
+# Setup and hold repair on global-route parasitics
+# Run r11 lost 76 ps of setup from the tree stage to global route, and
+# r10 signed off at -72.8 ps. On r11's global route this setup repair took
+# func from -62.2 ps to +10.3 ps in 90 s. Hold cells are free for the hold
+# repair only.
 global_route -start_incremental
 flow_repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps
 set_dont_use [get_lib_cells $hold_cells]
