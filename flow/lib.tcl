@@ -294,15 +294,16 @@ proc flow_pin_constraints {} {
     }
 }
 
-# repair_design with scan_en free
-# func holds scan_en at 0, and the repair leaves a constant net alone, so
-# run r10 signed off with scan_en unbuffered on 7,975 SE pins (268 ns of
-# slew). The case is lifted for the repair and set again after it.
+# repair_design with the test controls free
+# func holds scan_en and test_mode at 0, and the repair leaves a constant
+# net alone, so run r10 signed off with scan_en unbuffered on 7,975 SE pins
+# (268 ns of slew) and one test-mode net over its load in shift and capture.
+# The cases are lifted for the repair and set again after it.
 proc flow_repair_design {} {
-    set port [get_ports scan_en]
-    unset_case_analysis $port
+    set ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $ports
     repair_design
-    set_case_analysis 0 $port
+    set_case_analysis 0 $ports
 }
 
 # Worst setup and hold slack over the loaded corners, in ps
