@@ -52,9 +52,12 @@ if {!$place_timing_driven} {
 
 estimate_parasitics -placement
 buffer_ports
-flow_repair_design
+# Tie cells go first: made after the test-mode cases were lifted and set
+# again, their outputs were not taken for constants, and the four constant
+# response outputs read as unconstrained endpoints.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$flop_vt_tag/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$flop_vt_tag/H
+flow_repair_design
 
 detailed_placement -max_displacement $dpl_max_displacement
 estimate_parasitics -placement
