@@ -409,24 +409,41 @@ proc clock_pins {} {
     return $pins
 }
 
-# Flops of a domain that take an input port or drive an output port, the
-# clock ports and test controls left out
+# Flops of a domain that take an input port or drive an output port through
+# buffers only, the clock ports and test controls left out
 proc port_registers {domain} {
     set registers {}
-    foreach port [get_ports *] {
-        if {[name_matches [get_full_name $port] $::occ_reference_skip]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[name_matches [$bterm getName] $::occ_reference_skip] || [$bterm getNet] eq "NULL"} {
             continue
         }
-        if {[get_property $port direction] eq "input"} {
-            set pins [all_fanout -from $port -endpoints_only -flat]
-        } else {
-            set pins [all_fanin -to $port -startpoints_only -flat]
-        }
-        foreach pin $pins {
-            set inst [[sta::sta_to_db_pin $pin] getInst]
-            if {[string match {[SD]DF*} [[$inst getMaster] getName]] && [flow_clock_domain $inst] eq $domain} {
-                dict set registers [$inst getName] $inst
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                } else {
+                    set driver [$net getFirstOutput]
+                    set iterms [expr {$driver eq "NULL" ? {} : [list $driver]}]
+                }
+                foreach iterm $iterms {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match {[SD]DF*} $master]} {
+                        if {[flow_clock_domain $inst] eq $domain} {
+                            dict set registers [$inst getName] $inst
+                        }
+                    } elseif {[string match BUF* $master]} {
+                        if {[$bterm getIoType] eq "INPUT"} {
+                            lappend next [[$inst findITerm Y] getNet]
+                        } else {
+                            lappend next [[$inst findITerm A] getNet]
+                        }
+                    }
+                }
             }
+            set nets [lmap net $next {expr {$net eq "NULL" ? [continue] : $net}}]
         }
     }
     dict values $registers
