@@ -410,7 +410,8 @@ proc clock_pins {} {
 }
 
 # Flops of a domain that take an input port or drive an output port through
-# buffers only, the clock ports and test controls left out
+# buffers and inverters only (the scan flops have QN alone), the clock ports
+# and test controls left out
 proc port_registers {domain} {
     set registers {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -434,7 +435,7 @@ proc port_registers {domain} {
                         if {[flow_clock_domain $inst] eq $domain} {
                             dict set registers [$inst getName] $inst
                         }
-                    } elseif {[string match BUF* $master]} {
+                    } elseif {[string match BUF* $master] || [string match INV* $master]} {
                         if {[$bterm getIoType] eq "INPUT"} {
                             lappend next [[$inst findITerm Y] getNet]
                         } else {
