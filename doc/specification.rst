@@ -453,9 +453,9 @@ orx and cfg have a test mux only, selected by ``test_mode``.
 In the layout, the raw-clock flops of core and tx (``se_meta``, ``se_sync``,
 the OCC counter and its pulse enable) sit behind a buffer of their own, with
 delay cells ahead of it. The clock stage adds cells until these flops are
-clocked within 15 ps of the mean arrival at the domain's port registers,
-which is what the OCC program budgets count from. Without them, run r10
-clocked them 242 ps (core) and 170 ps (tx) ahead of that mean.
+clocked no more than 15 ps ahead of the mean arrival at the domain's port
+registers, which is what the OCC program budgets count from. Without them,
+run r10 clocked them 242 ps (core) and 170 ps (tx) ahead of that mean.
 
 Idle gate requests:
 
