@@ -165,3 +165,9 @@ reason = "held data of a handshake, taken only after its synchronized request or
 top = "heron_orx_test_tb"
 files = ["tb/heron_orx_test_tb.sv"]
 plusargs = ["+test=occ"]
+
+# test-mode bench again: the idle root gates in func, counted at the ICG cells
+[[extra_bench]]
+top = "heron_orx_test_tb"
+files = ["tb/heron_orx_test_tb.sv"]
+plusargs = ["+test=idle"]

@@ -1,4 +1,51 @@
-// Test-mode testbench of heron_orx: scan shift and OCC capture pulses seen through CAPTURE_CYCLES
+// Test-mode testbench of heron_orx, for the OCC windows and the idle root gates
+
+// Gated root clock edges
+package root_edges;
+  longint core = 0;
+  longint tx = 0;
+  int core_probes = 0;
+  int tx_probes = 0;
+endpackage
+
+// The mutation check simulates a flattened netlist in which only cell instances keep their
+// names, so the gated clocks are counted by a module bound into the ICG cell. Each copy finds
+// its root in its own path, and the copies in the ungated roots count nothing.
+module root_gate_probe (
+  input wire clock
+);
+  bit in_core = 0;
+  bit in_tx = 0;
+
+  function automatic bit path_has(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    string path;
+
+    path = $sformatf("%m");
+    in_core = path_has(path, "u_core_root");
+    in_tx = path_has(path, "u_tx_root");
+    if (in_core)
+      root_edges::core_probes++;
+    if (in_tx)
+      root_edges::tx_probes++;
+  end
+
+  always @(posedge clock) begin
+    if (in_core)
+      root_edges::core++;
+    if (in_tx)
+      root_edges::tx++;
+  end
+endmodule
+
+bind ICGx2_ASAP7_75t_SL root_gate_probe u_root_gate_probe (.clock(GCLK));
+
 module heron_orx_test_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -154,9 +201,10 @@ module heron_orx_test_tb;
   always @(negedge orx_clk)
     orx_data <= ~noise;
 
-  // No capture in this bench reaches the output pass.
+  // No capture in this bench reaches the output pass. The reset takes hold on the third core
+  // edge, so a random start state can show a beat before it.
   always @(posedge core_clk)
-    if (m_axis_tvalid === 1'b1)
+    if ($time > CORE_T0 + 4 * CORE_PERIOD && m_axis_tvalid === 1'b1)
       fail("stream beat from a refused alignment");
 
   // AXI4-Lite master, one transfer at a time
@@ -365,6 +413,166 @@ module heron_orx_test_tb;
     end
   endtask
 
+  // Idle root gates
+
+  // Core edges that a tap write may take, and that core may run on after irq rises with ERROR
+  // or DONE. Each of these is a handshake of two or three cycles between cfg and core.
+  localparam int TAP_WRITE_EDGES = 8;
+  localparam int CLOSE_EDGES = 8;
+
+  typedef enum {SHUT, OPEN, EITHER} gate_state_t;
+
+  longint core_raw = 0;
+  longint tx_raw = 0;
+
+  always @(posedge core_clk)
+    core_raw++;
+
+  always @(posedge tx_clk)
+    tx_raw++;
+
+  // Every core and tx rising edge falls on an even ps, so the counts are read 1 ps after a
+  // falling edge of core_clk, where no edge can race them.
+  task automatic next_core_fall();
+    @(negedge core_clk);
+    #1;
+  endtask
+
+  task automatic check_gates(input string step, input gate_state_t core_want, input gate_state_t tx_want,
+                             input longint core_seen, input longint core_all, input longint tx_seen,
+                             input longint tx_all);
+    if (core_want == SHUT && core_seen != 0)
+      fail($sformatf("%s: %0d core edges through a shut gate", step, core_seen));
+    if (core_want == OPEN && core_seen != core_all)
+      fail($sformatf("%s: %0d of %0d core edges through an open gate", step, core_seen, core_all));
+    if (tx_want == SHUT && tx_seen != 0)
+      fail($sformatf("%s: %0d tx edges through a shut gate", step, tx_seen));
+    if (tx_want == OPEN && tx_seen != tx_all)
+      fail($sformatf("%s: %0d of %0d tx edges through an open gate", step, tx_seen, tx_all));
+  endtask
+
+  task automatic watch_gates(input int cycles, input string step, input gate_state_t core_want,
+                             input gate_state_t tx_want, output longint tx_seen);
+    longint core_from;
+    longint core_raw_from;
+    longint tx_from;
+    longint tx_raw_from;
+
+    next_core_fall();
+    core_from = root_edges::core;
+    core_raw_from = core_raw;
+    tx_from = root_edges::tx;
+    tx_raw_from = tx_raw;
+    repeat (cycles)
+      next_core_fall();
+    tx_seen = root_edges::tx - tx_from;
+    check_gates(step, core_want, tx_want, root_edges::core - core_from, core_raw - core_raw_from, tx_seen,
+                tx_raw - tx_raw_from);
+  endtask
+
+  task automatic test_idle();
+    longint tx_seen;
+    longint core_from;
+    longint core_raw_from;
+    longint tx_from;
+    longint deadline;
+    longint tx_closed;
+
+    if (root_edges::core_probes != 1 || root_edges::tx_probes != 1)
+      fail($sformatf("%0d core and %0d tx root ICGs found, expected one each", root_edges::core_probes,
+                     root_edges::tx_probes));
+
+    // Open under reset, shut after it
+    if (root_edges::core == 0 || root_edges::tx == 0)
+      fail("a root gate stayed shut while its reset was asserted");
+    watch_gates(50, "after reset", SHUT, SHUT, tx_seen);
+
+    // Settings and reads leave core shut
+    next_core_fall();
+    core_from = root_edges::core;
+    tx_from = root_edges::tx;
+    write_register(ADDR_CONFIG, 32'h1);
+    write_register(ADDR_ORX_OFFSET, 0);
+    write_register(ADDR_USED_FLOOR, 32'hFFF);
+    write_register(ADDR_IRQ_ENABLE, 32'h3);
+    check_register(ADDR_STATUS, 32'h0, "STATUS before any command");
+    next_core_fall();
+    check_gates("register accesses", SHUT, SHUT, root_edges::core - core_from, 0, root_edges::tx - tx_from, 0);
+
+    // Tap write
+    next_core_fall();
+    core_from = root_edges::core;
+    write_register(ADDR_COMMAND, 32'h2);
+    repeat (2 * TAP_WRITE_EDGES)
+      next_core_fall();
+    $display("note %0d core edges for a tap write", root_edges::core - core_from);
+    if (root_edges::core == core_from)
+      fail("TAP_WRITE did not open core");
+    if (root_edges::core - core_from > TAP_WRITE_EDGES)
+      fail($sformatf("TAP_WRITE kept core open for %0d edges", root_edges::core - core_from));
+    watch_gates(50, "after TAP_WRITE", SHUT, SHUT, tx_seen);
+    check_register(ADDR_STATUS, 32'h0, "STATUS after TAP_WRITE");
+
+    // START, refused after the first fit pass
+    trigger_time = $time + 1000000;
+    trigger_time = trigger_time - (trigger_time - TX_T0) % TX_PERIOD;
+    trigger_armed = 1;
+    tx_from = root_edges::tx;
+    write_register(ADDR_COMMAND, 32'h1);
+    watch_gates(50, "after START", OPEN, EITHER, tx_seen);
+    watch_gates(500, "while armed", OPEN, OPEN, tx_seen);
+
+    // tx shuts after its capture of 8,192 samples, while core runs on
+    #(trigger_time + 8192 * TX_PERIOD - $time);
+    deadline = $time + 2000000;
+    do begin
+      watch_gates(50, "after the capture", OPEN, EITHER, tx_seen);
+      if (irq)
+        fail("irq before tx shut after the capture");
+      if ($time > deadline)
+        fail("tx still open 2 us after the capture");
+    end while (tx_seen != 0);
+    tx_closed = $time;
+    if (root_edges::tx - tx_from < 8192)
+      fail($sformatf("%0d tx edges for a capture of 8,192 samples", root_edges::tx - tx_from));
+    $display("note tx shut %0d ns after the trigger", (tx_closed - trigger_time) / 1000);
+
+    // Core open through the fit pass until ERROR
+    next_core_fall();
+    core_from = root_edges::core;
+    core_raw_from = core_raw;
+    tx_from = root_edges::tx;
+    deadline = $time + 10000000;
+    while (!irq) begin
+      next_core_fall();
+      if ($time > deadline)
+        fail("no interrupt after the fit pass");
+    end
+    check_gates("fit pass", OPEN, SHUT, root_edges::core - core_from, core_raw - core_raw_from,
+                root_edges::tx - tx_from, 0);
+    trigger_armed = 0;
+    $display("note irq %0d ns after tx shut", ($time - tx_closed) / 1000);
+
+    // Core shuts after ERROR
+    core_from = root_edges::core;
+    repeat (CLOSE_EDGES)
+      next_core_fall();
+    $display("note %0d core edges after irq", root_edges::core - core_from);
+    watch_gates(50, "after ERROR", SHUT, SHUT, tx_seen);
+
+    // Status reads and the clear leave it shut
+    next_core_fall();
+    core_from = root_edges::core;
+    tx_from = root_edges::tx;
+    check_register(ADDR_STATUS, 32'h118, "STATUS after a pass under the used floor");
+    check_register(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS");
+    write_register(ADDR_IRQ_STATUS, 32'h3);
+    next_core_fall();
+    check_gates("status reads after ERROR", SHUT, SHUT, root_edges::core - core_from, 0, root_edges::tx - tx_from,
+                0);
+    watch_gates(50, "idle", SHUT, SHUT, tx_seen);
+  endtask
+
   initial begin : watchdog
     #(200000000);
     fail("watchdog expired");
@@ -405,6 +613,8 @@ module heron_orx_test_tb;
     case (test_name)
       "occ":
         test_occ();
+      "idle":
+        test_idle();
       default:
         fail("unknown test");
     endcase
