@@ -510,7 +510,7 @@ foreach domain {core tx} {
     foreach {cell threshold} $occ_delay_steps {
         while {$target - $arrival > $threshold && $added < $occ_delay_cells_max} {
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${domain}_occ_clk_delay_$added"]
-            set net [odb::dbNet_create $block "${domain}_occ_clk_delay_$added"]
+            set net [odb::dbNet_create $block "${domain}_occ_clk_delayed_$added"]
             $net setSigType CLOCK
             set input [[$buffer findITerm A] getNet]
             [$buffer findITerm A] disconnect
