@@ -71,7 +71,7 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan grid place cts_trial cts route finish gds reports picture final_picture check check_damaged clock_area check_clock_damaged own_checks signoff ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged clock_area check_clock_damaged own_checks signoff ci clean FORCE
 FORCE:
 
 all: grid reports cts_trial
@@ -83,6 +83,7 @@ place: $(BUILD)/3_place.odb
 cts_trial: $(BUILD)/reports/cts_trial.txt
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 reports: $(BUILD)/reports/timing.txt
@@ -152,9 +153,17 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 	$(call run,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
 	@cat $(BUILD)/reports/route.txt
 
+# Hold ECO on the routed database with extracted parasitics
+$(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb flow/eco.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+
+$(BUILD)/5_eco.odb: $(BUILD)/stamps/eco
+	$(call run,5_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco.txt
+
 # Fill, final database, netlist and parasitics
-$(BUILD)/stamps/finish: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/finish.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+$(BUILD)/stamps/finish: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_eco.odb flow/finish.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	$(call run,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)

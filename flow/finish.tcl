@@ -2,28 +2,11 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 
-flow_read_db_corners $build_dir/5_route.odb
+flow_read_db_corners $build_dir/5_eco.odb
 set ::clock_tree_built 1
 flow_set_layers
 
-# Nets named like an instance
-# A Verilog netlist can't hold a wire and a cell of one name. Run r12's
-# OCC delay cells shared their names with their output nets, and the
-# sign-off's netlist reader stopped on them, so such nets are renamed here.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} {
-        continue
-    }
-    if {[$block findNet "${name}_net"] ne "NULL"} {
-        flow_fail "net $name shares its name with an instance, and ${name}_net is taken"
-    }
-    $net rename "${name}_net"
-    incr renamed
-}
-puts "nets renamed away from instance names: $renamed"
+flow_rename_clashing_nets
 
 # Fill
 # Only plain fillers go in after routing, since the decap cells carry M1

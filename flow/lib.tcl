@@ -306,6 +306,27 @@ proc flow_repair_design {} {
     set_case_analysis 0 $ports
 }
 
+# Nets named like an instance
+# A Verilog netlist can't hold a wire and a cell of one name, and a SPEF
+# reader mixes up their nodes. Run r12's OCC delay cells shared their names
+# with their output nets, and the sign-off's netlist reader stopped on them.
+proc flow_rename_clashing_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} {
+            continue
+        }
+        if {[$block findNet "${name}_net"] ne "NULL"} {
+            flow_fail "net $name shares its name with an instance, and ${name}_net is taken"
+        }
+        $net rename "${name}_net"
+        incr renamed
+    }
+    puts "nets renamed away from instance names: $renamed"
+}
+
 # Worst setup and hold slack over the loaded corners, in ps
 proc flow_slack_summary {} {
     format "setup WNS %8.1f ps  TNS %10.1f ps  %5d failing  hold WNS %7.1f ps  %5d failing" \

@@ -92,6 +92,8 @@ set occ_delay_cells_max 16
 set setup_margin_ps 10
 set hold_margin_ps 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set eco_hold_margin_ps 3
+set eco_rounds 4
 
 # Global and detailed route
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15}
