@@ -155,10 +155,11 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 
 # Hold ECO on the routed database with extracted parasitics
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/eco.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+	$(call stamp,$(BUILD)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
 
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco
 	$(call run,5_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	$(call run,5_eco_apply,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_apply.tcl)
 	@cat $(BUILD)/reports/eco.txt
 
 # Fill, final database, netlist and parasitics

@@ -1,7 +1,10 @@
 # Hold ECO on the routed database: Vt swaps with extracted parasitics
 #
 # A slower Vt of the same cell has the same footprint and pins, so the
-# routing stays as it is and only the fill and the GDS follow.
+# routing stays as it is and only the fill and the GDS follow. Extraction
+# drops the router's patches from the database in memory (run r12's first
+# ECO lost five M2 patches from its GDS), so this session only finds the
+# swaps, and eco_apply.tcl makes them on a fresh copy of the routed database.
 
 source $::env(FLOW_DIR)/lib.tcl
 
@@ -80,5 +83,4 @@ foreach swap $swaps {
 lappend lines "repaired   [flow_slack_summary]"
 flow_write_report eco.txt [join $lines \n]
 puts [join $lines \n]
-
-write_db $build_dir/5_eco.odb
+flow_write_report eco_swaps.txt [join $swaps \n]
