@@ -153,14 +153,17 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 	$(call run,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
 	@cat $(BUILD)/reports/route.txt
 
-# Hold ECO on the routed database with extracted parasitics
+# ECO on the routed database with extracted parasitics: Vt swaps for slew
+# and hold, one session a mode
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(BUILD)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
 
 $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco
-	$(call run,5_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	$(call run,5_eco_func,ECO_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	$(call run,5_eco_shift,ECO_MODE=shift $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	$(call run,5_eco_capture,ECO_MODE=capture $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
 	$(call run,5_eco_apply,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_apply.tcl)
-	@cat $(BUILD)/reports/eco.txt
+	@cat $(BUILD)/reports/eco_func.txt $(BUILD)/reports/eco_shift.txt $(BUILD)/reports/eco_capture.txt
 
 # Fill, final database, netlist and parasitics
 $(BUILD)/stamps/finish: $(BUILD)/5_eco.odb FORCE

@@ -1,17 +1,33 @@
-# Hold ECO on the routed database: Vt swaps with extracted parasitics
+# ECO on the routed database: Vt swaps with extracted parasitics
 #
-# A slower Vt of the same cell has the same footprint and pins, so the
-# routing stays as it is and only the fill and the GDS follow. Extraction
-# drops the router's patches from the database in memory (run r12's first
-# ECO lost five M2 patches from its GDS), so this session only finds the
-# swaps, and eco_apply.tcl makes them on a fresh copy of the routed database.
+# A slower or faster Vt of the same cell has the same footprint and pins, so
+# the routing stays as it is and only the fill and the GDS follow. The stage
+# runs once for each mode (ECO_MODE), each session taking the swaps of the
+# ones before it. Extraction drops the router's patches from the database in
+# memory (run r12's first ECO lost five M2 patches from its GDS), so these
+# sessions only find the swaps, and eco_apply.tcl makes them on a fresh copy
+# of the routed database.
 
 source $::env(FLOW_DIR)/lib.tcl
 
+set mode $::env(ECO_MODE)
 flow_read_db_corners $build_dir/5_route.odb
 set ::clock_tree_built 1
 flow_set_layers
 flow_rename_clashing_nets
+
+set block [ord::get_db_block]
+set swaps {}
+set swap_file $report_dir/eco_swaps.txt
+if {$mode ne "func"} {
+    set file [open $swap_file]
+    set swaps [split [string trim [read $file]] \n]
+    close $file
+    foreach swap $swaps {
+        lassign $swap name from to
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $to]
+    }
+}
 
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
@@ -20,16 +36,19 @@ write_spef $build_dir/5_eco.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/5_eco.spef
 }
-flow_read_sdc $::env(SDC_FUNC)
-set lines [list "routed     [flow_slack_summary]"]
+flow_read_sdc $::env(SDC_[string toupper $mode])
+set lines [list "$mode routed     [flow_slack_summary]"]
 
-# Swaps
-# Run r12 routed with 2.9 ps of hold at global route and -2.7 ps once
-# extracted (occ_core_pulses to the OCC counter at SS). On each path short of
-# the margin, the data cell nearest the endpoint that has a slower flavour
-# (SL, then L, then R) takes it, as long as setup keeps its margin.
-proc slower_master {master} {
-    foreach {from to} {_SL _L _L _R} {
+proc swap_to {inst master} {
+    set cell [sta::find_instance [$inst getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+        flow_fail "no timing instance for [$inst getName]"
+    }
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+
+proc flavour {master order} {
+    foreach {from to} $order {
         if {[string match "*_ASAP7_75t$from" $master]} {
             set name "[string range $master 0 end-[string length $from]]$to"
             if {[get_lib_cells -quiet */$name] ne ""} {
@@ -40,7 +59,54 @@ proc slower_master {master} {
     return ""
 }
 
-set swaps {}
+# Slew
+# Run r12 signed off with 35 pins over the 0.32 ns slew limit at SS, on the
+# routed QN nets of a few stream and accumulator flops, which the repair on
+# global-route estimates did not see. Their drivers take a faster Vt.
+if {$mode eq "func"} {
+    for {set round 0} {$round < $eco_rounds} {incr round} {
+        set report [flow_capture {report_check_types -max_slew -violators}]
+        set drivers {}
+        foreach line [split $report \n] {
+            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        set changed 0
+        foreach inst [dict values $drivers] {
+            set master [[$inst getMaster] getName]
+            set faster [flavour $master {_R _L _L _SL}]
+            if {$faster eq ""} {
+                continue
+            }
+            swap_to $inst $faster
+            lappend swaps "[$inst getName] $master $faster"
+            incr changed
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+}
+
+# Hold
+# Run r12 routed with 2.9 ps of hold at global route and -2.7 ps once
+# extracted (occ_core_pulses to the OCC counter at SS), and shift, which the
+# flow never repairs, missed by 8.3 ps from scan_in[15]. On each path short
+# of the margin, the data cell nearest the endpoint that has a slower
+# flavour takes it, as long as setup keeps its margin.
 for {set round 0} {$round < $eco_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin_ps * 1e-12}] \
         -group_path_count 200 -endpoint_path_count 1]
@@ -49,9 +115,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     set changed 0
     foreach path_end $paths {
-        set pins [lreverse [[$path_end path] pins]]
-        foreach pin $pins {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        foreach pin [lreverse [[$path_end path] pins]] {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
             if {$inst eq "NULL" || [$inst isBlock]} {
                 continue
             }
@@ -59,13 +124,13 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             if {[string match {[SD]DF*} $master]} {
                 continue
             }
-            set slower [slower_master $master]
+            set slower [flavour $master {_SL _L _L _R}]
             if {$slower eq ""} {
                 continue
             }
-            replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] [lindex [get_lib_cells */$slower] 0]
+            swap_to $inst $slower
             if {[sta::worst_slack_cmd max] < $setup_margin_ps * 1e-12} {
-                replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] [lindex [get_lib_cells */$master] 0]
+                swap_to $inst $master
                 continue
             }
             lappend swaps "[$inst getName] $master $slower"
@@ -77,10 +142,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
         break
     }
 }
-foreach swap $swaps {
-    lappend lines "swap       $swap"
-}
-lappend lines "repaired   [flow_slack_summary]"
-flow_write_report eco.txt [join $lines \n]
+
+lappend lines "$mode repaired   [flow_slack_summary]"
+lappend lines "swaps so far [llength $swaps]"
+flow_write_report eco_$mode.txt [join $lines \n]
 puts [join $lines \n]
 flow_write_report eco_swaps.txt [join $swaps \n]
