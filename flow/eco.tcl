@@ -75,7 +75,11 @@ if {$mode eq "func"} {
             if {$pin eq ""} {
                 continue
             }
-            set net [[sta::sta_to_db_pin $pin] getNet]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
                 continue
             }
@@ -116,10 +120,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     set changed 0
     foreach path_end $paths {
         foreach pin [lreverse [[$path_end path] pins]] {
-            set inst [[sta::sta_to_db_pin $pin] getInst]
-            if {$inst eq "NULL" || [$inst isBlock]} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
                 continue
             }
+            set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match {[SD]DF*} $master]} {
                 continue
