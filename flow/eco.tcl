@@ -96,7 +96,7 @@ if {$mode eq "func"} {
                 continue
             }
             swap_to $inst $faster
-            lappend swaps "[$inst getName] $master $faster"
+            lappend swaps [list [$inst getName] $master $faster]
             incr changed
         }
         if {$changed == 0} {
@@ -138,7 +138,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
                 swap_to $inst $master
                 continue
             }
-            lappend swaps "[$inst getName] $master $slower"
+            lappend swaps [list [$inst getName] $master $slower]
             incr changed
             break
         }
