@@ -128,8 +128,8 @@ $(BUILD)/reports/cts_trial.txt: $(BUILD)/stamps/cts_trial
 	$(call run,4_cts_trial,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_trial.tcl)
 	@cat $@
 
-# Clock trees and setup repair, then hold repair at both corners in func
-# and then in capture
+# Clock trees and setup repair, then hold repair at both corners in func,
+# then in capture, then in shift
 $(BUILD)/stamps/cts: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl $(FLOW_LIB) $(SDC_ALL),)
 
@@ -142,8 +142,9 @@ $(BUILD)/stamps/hold: $(BUILD)/4_1_cts.odb FORCE
 
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/hold
 	$(call run,4_hold,HOLD_MODE=func HOLD_IN=4_1_cts.odb HOLD_OUT=4_2_hold.odb $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hold.tcl)
-	$(call run,4_hold_capture,HOLD_MODE=capture HOLD_IN=4_2_hold.odb HOLD_OUT=4_cts.odb $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hold.tcl)
-	@cat $(BUILD)/reports/hold_func.txt $(BUILD)/reports/hold_capture.txt
+	$(call run,4_hold_capture,HOLD_MODE=capture HOLD_IN=4_2_hold.odb HOLD_OUT=4_3_hold.odb $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hold.tcl)
+	$(call run,4_hold_shift,HOLD_MODE=shift HOLD_IN=4_3_hold.odb HOLD_OUT=4_cts.odb $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hold.tcl)
+	@cat $(BUILD)/reports/hold_func.txt $(BUILD)/reports/hold_capture.txt $(BUILD)/reports/hold_shift.txt
 
 # Global and detailed route
 $(BUILD)/stamps/route: $(BUILD)/4_cts.odb FORCE

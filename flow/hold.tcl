@@ -1,9 +1,11 @@
 # Hold repair at both corners after the clock tree, in one mode a session
 #
-# The stage runs twice: func first, then capture on func's result. Capture
-# clocks cfg and orx on shift_clk and reads the ports against other mean
-# arrivals, so a repair in func alone left a capture endpoint 0.7 ps short
-# at sign-off in run r10.
+# The stage runs three times: func first, then capture on func's result,
+# then shift. Capture clocks cfg and orx on shift_clk and reads the ports
+# against other mean arrivals, so a repair in func alone left a capture
+# endpoint 0.7 ps short at sign-off in run r10. Shift times the scan-in
+# ports and the chains on shift_clk: without a shift pass, run r12 missed
+# hold by 8.3 ps at SS from scan_in[15] into its chain's first flop.
 
 source $::env(FLOW_DIR)/lib.tcl
 
