@@ -120,9 +120,10 @@ $(BUILD)/stamps/place: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place
 	$(call run,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
 
-# Trial clock tree on a copy of the placed design
-$(BUILD)/stamps/cts_trial: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts_trial.tcl $(FLOW_LIB) $(SDC_ALL),)
+# Insertion and skew of the clock trees on the placed design, before any
+# timing repair (the tree stage saves them as 4_1_tree.odb)
+$(BUILD)/stamps/cts_trial: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_1_tree.odb flow/cts_trial.tcl $(FLOW_LIB) $(SDC_ALL),)
 
 $(BUILD)/reports/cts_trial.txt: $(BUILD)/stamps/cts_trial
 	$(call run,4_cts_trial,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_trial.tcl)
@@ -221,7 +222,7 @@ clock_area: $(BUILD)/6_final.odb
 	@scripts/run_checks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
 check_clock_damaged: $(BUILD)/3_place.odb $(BUILD)/reports/cts_trial.txt
-	@CHECK_OUT=$(BUILD)/bad_input scripts/run_checks.sh --bad-input $(BUILD)/3_place.odb $(BUILD)/4_cts_trial.odb
+	@CHECK_OUT=$(BUILD)/bad_input scripts/run_checks.sh --bad-input $(BUILD)/3_place.odb $(BUILD)/4_1_tree.odb
 
 # The project's own figures on the final layout: clocks, area, reset,
 # scan shift and idle power
