@@ -117,8 +117,9 @@ requirement was eased. Bench runs are named by their plusargs
      - high
      - 55 ps for mux and ICG, 35 ps trunk, 260 ps tree, with SLVT root
        cells and buffers on M5 and above.
-     - trial clock tree on the placed design (``make cts_trial``); core
-       still misses (runs r03 to r05)
+     - clock trees on the placed design before repair (``make cts_trial``)
+       and on the routed layout (``scripts/clock_skew.tcl``): core 317.3 ps
+       with its SPEF in run r12, against 398 ps in runs r03 to r05
    * - R14
      - Reset synchronizers on the ungated clock launched 270 ps ahead of
        their loads.

@@ -13,7 +13,7 @@ Views
 
 Every view is built by ``make`` into ``build/heron_orx``. The flow reads
 the ASAP7 platform in place under ``$FLOW_HOME/platforms/asap7``, and
-``THREADS`` sets the thread count (4 by default).
+``THREADS`` sets the thread count (8 by default).
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +33,18 @@ the ASAP7 platform in place under ``$FLOW_HOME/platforms/asap7``, and
    * - scan chain lengths and order
      - ``reports/scan_chains.txt``, ``reports/scan_order.txt``
      - ``make place``
-   * - trial clock tree (insertion and skew)
+   * - clock trees before repair (insertion and skew)
      - ``reports/cts_trial.txt``
      - ``make cts_trial``
+   * - routed database
+     - ``5_route.odb``, and ``5_eco.odb`` after the Vt-swap ECO
+     - ``make route``, ``make eco``
+   * - final database, DEF, netlist and SPEF
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
+     - ``make finish``
+   * - GDS
+     - ``6_final.gds``
+     - ``make gds``
    * - timing after placement, every mode
      - ``reports/timing.txt``
      - ``make reports``
@@ -46,10 +55,9 @@ the ASAP7 platform in place under ``$FLOW_HOME/platforms/asap7``, and
      - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
      - (source files)
 
-The flow stops at placement for now. The routed database, GDS, LEF
-abstract, Liberty model, final netlist and SPEF are not built yet. The
-sign-off configuration already expects the final database and GDS as
-``6_final.odb`` and ``6_final.gds``.
+The LEF abstract and a Liberty timing model of the block are not built
+yet. The SPEF is written by OpenROAD's extraction from the final database;
+the sign-off command extracts its own.
 
 The SDC files are written for the block. ``ports.sdc`` sources the sign-off
 command's ``sdc.tcl`` to find the mean clock arrival at the port registers,
@@ -253,8 +261,9 @@ macro powers used for the analysis are in the specification's Power section.
 Not yet delivered
 -----------------
 
-* routed database, GDS, LEF abstract, Liberty model, final netlist and SPEF
-* measured insertion delay and skew of a routed tree (only the trial tree
-  on the placed design exists)
-* static IR analysis and the idle power ratio
+* LEF abstract and Liberty timing model of the block
 * a test protocol file for pattern generation
+
+The routed insertion delay and skew, static IR drop and the idle power
+ratio are measured on each routed run; the figures and the run that gave
+them are in the README.
