@@ -108,9 +108,12 @@ if {$mode eq "func"} {
 # Hold
 # Run r12 routed with 2.9 ps of hold at global route and -2.7 ps once
 # extracted (occ_core_pulses to the OCC counter at SS), and shift, which the
-# flow never repairs, missed by 8.3 ps from scan_in[15]. On each path short
+# flow did not repair then, missed by 8.3 ps from scan_in[15]. On each path short
 # of the margin, the data cell nearest the endpoint that has a slower
-# flavour takes it, as long as setup keeps its margin.
+# flavour takes it, as long as the worst setup slack stays at the margin,
+# or where it is already under the margin, gets no worse. Run r14 routed
+# with 8.7 ps of setup, in the solver far from the OCC counter, and a bar at
+# the margin alone then refused every hold swap.
 for {set round 0} {$round < $eco_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin_ps * 1e-12}] \
         -group_path_count 200 -endpoint_path_count 1]
@@ -133,8 +136,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             if {$slower eq ""} {
                 continue
             }
+            set setup_bar [expr {min([sta::worst_slack_cmd max], $setup_margin_ps * 1e-12)}]
             swap_to $inst $slower
-            if {[sta::worst_slack_cmd max] < $setup_margin_ps * 1e-12} {
+            if {[sta::worst_slack_cmd max] < $setup_bar} {
                 swap_to $inst $master
                 continue
             }

@@ -128,3 +128,21 @@ sign-off command on the extracted layout.
      -
      - +14.3 (SS and FF, after hold repair)
      - ``r10_first_signoff.rst``
+   * - r12
+     - RTL of ``9fd7814``, flow of ``2963e20``, finish of ``98b8319``
+     - setup repair after placement and global route, scan_en repaired, hold in func and capture; routed, full sign-off
+     - 73,031
+     - 53.83% (start), 55.07% (final)
+     - +12.4 (sign-off, SS); +10.7 placed after repair, -190.4 before it
+     - 0
+     - -2.7 func at SS, -8.3 shift at SS (sign-off)
+     - ``r12_repairs.rst``
+   * - r13
+     - r12's routed database, ECO of ``af6fdc5``
+     - Vt swaps for slew and hold (11 cells), fill, GDS, full sign-off
+     - 73,031
+     - 55.07% (final)
+     - +12.4 (flow's extraction; sign-off cut short)
+     - 0
+     - +2.4 func, -0.4 shift at SS (flow's extraction)
+     - ``r12_repairs.rst``
