@@ -139,10 +139,19 @@ sign-off command on the extracted layout.
      - ``r12_repairs.rst``
    * - r13
      - r12's routed database, ECO of ``af6fdc5``
-     - Vt swaps for slew and hold (11 cells), fill, GDS, full sign-off
+     - Vt swaps for slew and hold (11 cells), fill, GDS; sign-off cut short when the machine stopped
      - 73,031
      - 55.07% (final)
      - +12.4 (flow's extraction; sign-off cut short)
      - 0
      - +2.4 func, -0.4 shift at SS (flow's extraction)
      - ``r12_repairs.rst``
+   * - r14
+     - RTL of ``9fd7814``, flow of ``27b3764``
+     - clean build to GDS on a new machine: hold repair in shift added, ECO hold swaps under the setup margin allowed; full sign-off
+     - 73,034
+     - 53.83% (start), 55.07% (final)
+     - +8.7 (sign-off, SS); +10.7 placed after repair
+     - 0
+     - +3.0 at FF, +4.5 at SS (sign-off, every mode)
+     - ``r14_full_flow.rst``
