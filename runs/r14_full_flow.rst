@@ -83,6 +83,12 @@ Items from its report:
    power/total       115.3 mW on the run test=workload, mode func, corner TT
    drop/VDD 1.6777 %, drop/VSS 1.7637 % (at most 3)
 
+A second run with ``--release`` on the same checkout and database, which
+admits nothing open and compares the figures with ``runs/signoff.csv``,
+took 52 min and ended in ``SIGNOFF PASS heron_orx: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (``record`` 18 of 18
+items passed).
+
 Setup and hold agree with the flow's own extraction (+8.7 and +3.0 ps).
 Every timing, power and IR figure rests on the SRAMs' typical-only views
 and is an estimate. The DRC deck ran on 98 of the die's 486 windows, and

@@ -8,7 +8,7 @@ The picture shows the final GDS of run r14 (a clean build of commit `27b3764` fr
 
 ## Status
 
-Run r14 is **signed off**: `signoff run signoff/heron_orx.toml` on its final database, GDS, netlist and SPEF ended in SIGNOFF PASS, with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable (r14 sign-off, run on commit `76e70e6`, whose flow is that of `27b3764`; 45 min at `-j 8`). The pending list has no rows. The project's own checks (clocks, area, reset, scan shift, idle power) pass on the same database.
+Run r14 is **signed off**: `signoff run signoff/heron_orx.toml` on its final database, GDS, netlist and SPEF ended in SIGNOFF PASS, with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable (r14 sign-off, run on commit `76e70e6`, whose flow is that of `27b3764`; 45 min at `-j 8`). A second run with `--release`, which admits nothing open and compares the figures with `runs/signoff.csv`, also ended in SIGNOFF PASS (29 passed, record included; 52 min). The pending list has no rows. The project's own checks (clocks, area, reset, scan shift, idle power) pass on the same database.
 
 The figures below come from run r14 unless the row says otherwise. Every timing figure rests on the SRAM macros' typical-only Liberty and is an estimate, and so are power and IR drop.
 
