@@ -247,7 +247,7 @@ signoff: $(BUILD)/6_final.gds
 # The bench runs beside the flow, and its log is shown at the end.
 ci:
 	@mkdir -p $(BUILD)/logs
-	@$(SIGNOFF) run $(SIGNOFF_TOML) --only lock,design,bench,mutants -j 8 > $(BUILD)/logs/signoff_bench.log 2>&1 & bench=$$!; \
+	@$(SIGNOFF) run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants -j 8 > $(BUILD)/logs/signoff_bench.log 2>&1 & bench=$$!; \
 	  status=0; \
 	  { $(MAKE) --no-print-directory -j2 place grid && \
 	    $(SIGNOFF) run $(SIGNOFF_TOML) --early $(BUILD)/3_place.odb && \

@@ -16,6 +16,10 @@ behaviour is given in the interface description. This document covers
 function, number formats, the pass schedule, clocking, resets, floorplan,
 scan and power.
 
+The RTL is frozen at its state since commit ``9fd7814``. A later change to
+``rtl/`` needs a reason from a timing or sign-off report, a review finding or
+a failing test, and its commit message names that reason.
+
 Operation
 ---------
 

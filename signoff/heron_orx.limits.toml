@@ -88,3 +88,9 @@ max = 38000
 [[goal]]
 figure = "bench_pass_cycles"
 max = 4200
+
+# outline at RTL freeze: 54% starting utilization at 1.5:1 gives a die of
+# 266.33 x 178.47 um (47,531.6 um2); the bound allows for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 47600
