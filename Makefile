@@ -71,7 +71,7 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged clock_area check_clock_damaged own_checks signoff ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged hold_classes clock_area check_clock_damaged own_checks signoff ci clean FORCE
 FORCE:
 
 all: grid reports cts_trial
@@ -216,6 +216,17 @@ check_damaged: $(BUILD)/3_place.odb
 	  echo "check_floorplan passed a damaged database"; exit 1; fi
 	@grep -E "^FAIL" $(BUILD)/logs/check_damaged.log
 	@echo "check_floorplan rejected the damaged database"
+
+# Hold buffers of the func repair after the tree, by the class of the
+# endpoint that each one serves
+hold_classes: $(BUILD)/4_cts.odb
+	@HOLD_PHASE=endpoints HOLD_MODE=func HOLD_BEFORE=$(BUILD)/4_1_cts.odb HOLD_CLASSES=$(BUILD)/reports/hold_classes_func.list \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_classes.tcl > $(BUILD)/logs/hold_classes_endpoints.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/hold_classes_endpoints.log; exit 1; }
+	@HOLD_PHASE=buffers HOLD_MODE=func HOLD_BEFORE=$(BUILD)/4_1_cts.odb HOLD_AFTER=$(BUILD)/4_2_hold.odb HOLD_CLASSES=$(BUILD)/reports/hold_classes_func.list \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/hold_classes.tcl > $(BUILD)/logs/hold_classes_buffers.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/hold_classes_buffers.log; exit 1; }
+	@cat $(BUILD)/reports/hold_classes_func.txt
 
 # Clock and area figures of the final layout, and their rejection of bad input
 clock_area: $(BUILD)/6_final.odb

@@ -127,7 +127,8 @@ requirement was eased. Bench runs are named by their plusargs
      - First fixed by moving the synchronizers behind the root gate. R16
        moved them back to the ungated clock, because only there can they
        sample assertion too. The early launch is now a hold check on the
-       reset nets, which the flow repairs like any other.
+       reset nets, and the reset logic's own delay covers it: in run r15
+       one hold buffer served a reset path (R21).
      - skew script (reports ungated root flops apart), four-state reset
        simulation (``tests/reset``), hold at SS and FF after the tree
    * - R15
@@ -139,7 +140,7 @@ requirement was eased. Bench runs are named by their plusargs
      - CI floorplan and scan check (``make check``)
    * - R16
      - A reset pin falling just before a core edge reached the synchronous
-       resets of thousands of flops and the root gate's enable at once, with
+       resets of a few hundred flops and the root gate's enable at once, with
        no clock edge in between. Part of an output beat could clear while
        ``tvalid`` stayed high, and an idle domain's gate could open at any
        phase. RTL simulation and STA both missed it.
@@ -194,3 +195,25 @@ requirement was eased. Bench runs are named by their plusargs
        gain step under its threshold.
      - model case ``phase_flip`` in bench run ``test=phases``, solver unit
        test
+   * - R21
+     - The func hold repair after the tree added 2,063 buffers (runs r14
+       and r15), and the reset synchronizers, which launch about 250 ps
+       ahead of the tree below the root gate, were taken to be the cause.
+       A fix clocked them from a branch of the test mux output delayed to
+       the tree's mean arrival. A review of that change before it was
+       built found that the count by endpoint class gave the reset nets
+       one buffer (scan SI 835, cfg to core 822, other 374), that a trial
+       of the change to the func hold repair still placed 2,045, and that
+       it took about 180 ps of setup from the gate force (+209.9 to
+       +1.8 ps before repair) and the core reset net (+205.8 to -2.5 ps).
+       It also found that the OCC group's 15 ps match holds at SS only,
+       and that nothing failed when a group ended short of its target.
+     - medium
+     - The change was withdrawn and the synchronizers stay on the test mux
+       output. The clock stage now stops when the OCC group ends short of
+       its target, and the specification gives the FF figure. The hold
+       buffers go where the count puts them, on scan SI paths, on cfg
+       registers into core and on the tap table's write data, whose SRAM
+       hold time the view gives as a typical-only estimate.
+     - ``make hold_classes`` in run r15, and the trial of the delayed
+       branch, both in run r15's record

@@ -41,9 +41,11 @@ The stages, with the flow's own timing (SS for setup, SS and FF for hold,
 
 The placed figure comes from run r11's placement, which had the same inputs;
 r10's own placement log was overwritten by a later make. The hold repair
-placed 2,799 buffers against 1,103 in r09. Most of the rise follows the
-reset synchronizers' move onto the ungated clock (review item R16): their
-outputs now launch about 250 ps ahead of the loads behind the tree. The
+placed 2,799 buffers against 1,103 in r09. We put most of the rise down to
+the reset synchronizers' move onto the ungated clock (review item R16),
+whose outputs launch about 250 ps ahead of the loads behind the tree. That
+was not measured, and run r15's count by endpoint class found one hold
+buffer on a reset path (run r15's record). The
 worst setup path at every stage after the tree is in the fold's partial sum
 (``coef_now`` to ``part_sum``), at -72.8 ps after extraction.
 
