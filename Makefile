@@ -71,7 +71,7 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged hold_classes clock_area check_clock_damaged own_checks signoff ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged hold_classes worst_paths clock_area check_clock_damaged own_checks views check_views_damaged signoff ci clean FORCE
 FORCE:
 
 all: grid reports cts_trial
@@ -98,6 +98,12 @@ $(BUILD)/stamps/synth: FORCE
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	$(call run,1_synth,RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS)" $(YOSYS) -c flow/synth.tcl)
 	@grep -E "Number of cells|Chip area" $(BUILD)/reports/synth_stat.txt | tail -2
+
+# Cells and area by unit, from a second synthesis that keeps the hierarchy,
+# against the flat netlist
+.PHONY: unit_size
+unit_size: $(BUILD)/1_synth.v
+	@RTL_FILES="$(RTL_FILES)" scripts/unit_size.sh $(BUILD)/1_synth.v $(BUILD)/unit_size
 
 # Floorplan, power grid and scan swap
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
@@ -228,6 +234,16 @@ hold_classes: $(BUILD)/4_cts.odb
 	  || { tail -20 $(BUILD)/logs/hold_classes_buffers.log; exit 1; }
 	@cat $(BUILD)/reports/hold_classes_func.txt
 
+# The 20 worst setup and hold endpoints of every mode at SS and FF, by class,
+# on the final layout with its SPEF
+worst_paths: $(BUILD)/6_final.odb
+	@for mode in $(MODES); do \
+	  WORST_MODE=$$mode WORST_DB=$(BUILD)/6_final.odb WORST_SPEF=$(BUILD)/6_final.spef \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/worst_paths_$$mode.log; exit 1; }; \
+	  grep "by class" $(BUILD)/reports/worst_paths_$$mode.txt; \
+	done
+
 # Clock and area figures of the final layout, and their rejection of bad input
 clock_area: $(BUILD)/6_final.odb
 	@scripts/run_checks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef
@@ -246,12 +262,69 @@ own_checks: $(BUILD)/6_final.odb
 	  POWER_BUILD=$(BUILD)/power tests/power/run.sh $(BUILD)/6_final.v $(BUILD)/6_final.spef || status=1; \
 	  exit $$status
 
+# Hand-off views of the final layout: GDS, abstract, netlist, parasitics,
+# a timing model a corner and the constraints of every mode
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := ss ff tt
+TT_LIBS      := $(strip $(call corner_libs,TT))
+STA          ?= sta
+export TT_LIBS
+
+VIEW_COPIES  := $(addprefix $(VIEWS)/$(DESIGN),.gds .v .spef)
+VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_SDCS    := $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_SOURCES := $(patsubst constraints/%,$(VIEWS)/constraints/%,$(wildcard constraints/*.sdc))
+MODEL_SDC    := $(VIEWS)/model_constraints/$(notdir $(SDC_FUNC))
+
+views: $(BUILD)/6_final.gds $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_SOURCES)
+	@$${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS) --top $(DESIGN) --corners $(VIEW_CORNERS) --modes $(MODES) \
+	  | tee $(BUILD)/reports/views.txt
+
+$(VIEW_COPIES): $(VIEWS)/$(DESIGN)%: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final$* $@
+
+$(VIEWS)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.gds flow/views.tcl $(FLOW_LIB)
+	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
+	$(call run,7_views_abstract,VIEW=abstract $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl)
+
+# The models are timed without a driving cell on the inputs, which
+# write_timing_model would add to every arc. The copy is made at run time.
+$(MODEL_SDC): $(SDC_ALL)
+	@mkdir -p $(@D)
+	cp $(dir $(SDC_FUNC))*.sdc $(@D)/
+	sed -i -e '/^[[:space:]]*set_driving_cell/d' \
+	  -e '1i # Written by make views: constraints/ports.sdc without set_driving_cell, for write_timing_model' $(@D)/ports.sdc
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.gds $(MODEL_SDC) flow/views.tcl $(FLOW_LIB)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call run,7_views_model_$*,VIEW=model VIEW_CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl)
+
+# Each written SDC must read in plain OpenSTA, without sdc.tcl, and time the
+# layout like its source.
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef flow/views.tcl scripts/check_view_sdc.tcl $(FLOW_LIB) $(SDC_ALL)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call run,7_views_sdc_$*,VIEW=sdc VIEW_MODE=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl)
+	$(call run,7_views_sdc_read_$*,VIEW_MODE=$* timeout 1800 $(STA) -no_init -exit -threads $(THREADS) scripts/check_view_sdc.tcl)
+	@grep -E "^(PASS|FAIL)" $(BUILD)/logs/7_views_sdc_read_$*.log
+
+# The view check must reject a LEF with a pin taken out or turned round and
+# an empty Liberty model.
+check_views_damaged: $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_SOURCES)
+	@scripts/check_views_damaged.sh $(VIEWS) $(BUILD)/views_damaged $(DESIGN) "$(VIEW_CORNERS)" "$(MODES)"
+
 # Everything from a clean checkout to GDS, the sign-off command, then the
 # project's own checks. Both halves run even when the first fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory own_checks || status=1; \
 	  exit $$status
 

@@ -307,6 +307,22 @@ proc latest_arrival {group} {
     return $latest
 }
 
+# Banks written by flops at the mean arrival need about 50 ps of hold at
+# their inputs (the SRAM views, typical-only), and in run r15 the tap table
+# and transmit banks 6 and 7 took about 650 of the 2,063 func hold buffers.
+# Their inputs had 180 to 350 ps of setup to spare, so their feeds aim
+# that much earlier than the flops.
+proc group_advance {group} {
+    global sram_clock_advance
+    set advance 0.0
+    foreach macro $group {
+        if {[dict exists $sram_clock_advance [$macro getName]]} {
+            set advance [expr {max($advance, [dict get $sram_clock_advance [$macro getName]])}]
+        }
+    }
+    return $advance
+}
+
 set trials {}
 foreach depth $sram_tap_depths {
     if {![dict exists $tree_buffers $depth]} {
@@ -323,7 +339,8 @@ foreach depth $sram_tap_depths {
     set index 0
     foreach {group cells} $feeds {
         set arrival [latest_arrival $group]
-        dict lappend trials $index [list [expr {abs($arrival - $core_target)}] $depth $arrival]
+        set target [expr {$core_target - [group_advance $group]}]
+        dict lappend trials $index [list [expr {abs($arrival - $target)}] $depth $arrival]
         remove_feed $group $cells
         incr index
     }
@@ -335,7 +352,8 @@ foreach group $groups {
     lassign [lindex [lsort -real -index 0 [dict get $trials $index]] 0] miss depth arrival
     set cells [build_feed $index $group [nearest [dict get $tree_buffers $depth] [group_point $group]]]
     set names [lmap macro $group {$macro getName}]
-    lappend lines [format "SRAM feed %s: tap depth %d, %d buffers, trial arrival %.1f ps" [join $names ", "] $depth [llength $cells] $arrival]
+    lappend lines [format "SRAM feed %s: tap depth %d, %d buffers, trial arrival %.1f ps, target %.1f ps" [join $names ", "] $depth [llength $cells] $arrival \
+        [expr {$core_target - [group_advance $group]}]]
     incr index
 }
 detailed_placement -max_displacement $dpl_max_displacement
@@ -391,67 +409,8 @@ lappend lines [format "core mean arrival %.1f ps  cfg mean arrival %.1f ps  dela
 # (tx) early. The whole raw-clock group goes behind one buffer with delay
 # cells ahead of it, so that its paths among themselves keep their timing,
 # until it arrives within the last step's threshold of that mean.
-proc name_matches {name patterns} {
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# Clock pins of the flops, by instance name
-proc clock_pins {} {
-    set pins {}
-    foreach pin [get_pins -quiet */CLK] {
-        dict set pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
-    }
-    return $pins
-}
-
-# Flops of a domain that take an input port or drive an output port through
-# buffers and inverters only (the scan flops have QN alone), the clock ports
-# and test controls left out
-proc port_registers {domain} {
-    set registers {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[name_matches [$bterm getName] $::occ_reference_skip] || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        set nets [list [$bterm getNet]]
-        for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-            set next {}
-            foreach net $nets {
-                if {[$bterm getIoType] eq "INPUT"} {
-                    set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-                } else {
-                    set driver [$net getFirstOutput]
-                    set iterms [expr {$driver eq "NULL" ? {} : [list $driver]}]
-                }
-                foreach iterm $iterms {
-                    set inst [$iterm getInst]
-                    set master [[$inst getMaster] getName]
-                    if {[string match {[SD]DF*} $master]} {
-                        if {[flow_clock_domain $inst] eq $domain} {
-                            dict set registers [$inst getName] $inst
-                        }
-                    } elseif {[string match BUF* $master] || [string match INV* $master]} {
-                        if {[$bterm getIoType] eq "INPUT"} {
-                            lappend next [[$inst findITerm Y] getNet]
-                        } else {
-                            lappend next [[$inst findITerm A] getNet]
-                        }
-                    }
-                }
-            }
-            set nets [lmap net $next {expr {$net eq "NULL" ? [continue] : $net}}]
-        }
-    }
-    dict values $registers
-}
-
 proc latest_clock_arrival {insts} {
-    set pins [clock_pins]
+    set pins [flow_clock_pins]
     set latest 0.0
     foreach inst $insts {
         set latest [expr {max($latest, [get_property [dict get $pins [$inst getName]] arrival_max_rise])}]
@@ -462,7 +421,7 @@ proc latest_clock_arrival {insts} {
 foreach domain {core tx} {
     set group {}
     foreach inst [$block getInsts] {
-        if {[name_matches [string map {\\ {}} [$inst getName]] [dict get $occ_group_cells $domain]]} {
+        if {[flow_name_matches [string map {\\ {}} [$inst getName]] [dict get $occ_group_cells $domain]]} {
             lappend group $inst
         }
     }
@@ -470,7 +429,7 @@ foreach domain {core tx} {
         flow_fail "no OCC flops found in $domain"
     }
     set references {}
-    foreach inst [port_registers $domain] {
+    foreach inst [flow_port_registers $domain] {
         if {[lsearch -exact $group $inst] < 0} {
             lappend references $inst
         }
@@ -478,7 +437,7 @@ foreach domain {core tx} {
     if {[llength $references] == 0} {
         flow_fail "no port registers found in $domain"
     }
-    set pins [clock_pins]
+    set pins [flow_clock_pins]
     set sum 0.0
     foreach inst $references {
         set sum [expr {$sum + [get_property [dict get $pins [$inst getName]] arrival_max_rise]}]
@@ -524,6 +483,10 @@ foreach domain {core tx} {
             estimate_parasitics -placement
             set arrival [latest_clock_arrival $group]
         }
+    }
+    if {$target - $arrival > [lindex $occ_delay_steps end]} {
+        flow_fail [format "%s OCC flops arrive at %.1f ps, short of the port-register mean of %.1f ps after %d delay cells" \
+            $domain $arrival $target $added]
     }
     lappend lines [format "%s OCC flops: %d, arrival %.1f ps against a port-register mean of %.1f ps (%d registers), delay cells %d" \
         $domain [llength $group] $arrival $target [llength $references] $added]

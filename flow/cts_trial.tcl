@@ -17,9 +17,9 @@ flow_dont_use
 # The tree is routed on M5 and above at 19 ohm/um, against the platform's
 # 51 ohm/um estimate.
 set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
 flow_read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # A clock net behind a root gate, through buffers and inverters

@@ -62,67 +62,134 @@ proc flavour {master order} {
 # Slew
 # Run r12 signed off with 35 pins over the 0.32 ns slew limit at SS, on the
 # routed QN nets of a few stream and accumulator flops, which the repair on
-# global-route estimates did not see. Their drivers take a faster Vt.
-if {$mode eq "func"} {
-    for {set round 0} {$round < $eco_rounds} {incr round} {
-        set report [flow_capture {report_check_types -max_slew -violators}]
-        set drivers {}
-        foreach line [split $report \n] {
-            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-                continue
-            }
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL"} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-                continue
-            }
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL"} {
-                dict set drivers [[$driver getInst] getName] [$driver getInst]
-            }
+# global-route estimates did not see. Their drivers take a faster Vt. The
+# limit holds in every mode, and shift and capture time nets that func holds
+# constant, so each mode's session mends its own misses.
+for {set round 0} {$round < $eco_rounds} {incr round} {
+    set report [flow_capture {report_check_types -max_slew -violators}]
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
         }
-        set changed 0
-        foreach inst [dict values $drivers] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set changed 0
+    foreach inst [dict values $drivers] {
+        set master [[$inst getMaster] getName]
+        set faster [flavour $master {_R _L _L _SL}]
+        if {$faster eq ""} {
+            continue
+        }
+        swap_to $inst $faster
+        lappend swaps [list [$inst getName] $master $faster]
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+set slew_left [regexp -all -line {\(VIOLATED\)} [flow_capture {report_check_types -max_slew -violators}]]
+lappend lines "$mode slew pins over the limit after the swaps: $slew_left"
+
+# Setup
+# Run r14 routed at +8.7 ps of setup at SS in the solver, under the 10 ps
+# margin, because extraction took back part of what the route stage's repair
+# had gained. On each path short of the margin, the data cells from the
+# endpoint back take a faster flavour one at a time, and a swap stays when
+# the endpoint gains and the worst hold slack stays at the ECO's hold
+# margin, or where it is already under the margin, gets no worse.
+set setup_swaps 0
+# find_timing_paths takes its slack bound in the constraints' unit (ps).
+# Until run r15 the bounds here were given in seconds, so the ECO took only
+# paths under 0 ps and not those under its margins.
+for {set round 0} {$round < $eco_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin_ps \
+        -group_path_count 200 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        break
+    }
+    # A swap frees the paths that find_timing_paths returned, so their pins
+    # are read first.
+    set path_pins [lmap path_end $paths {list [get_property $path_end endpoint] [lreverse [[$path_end path] pins]]}]
+    set changed 0
+    foreach entry $path_pins {
+        lassign $entry endpoint pins
+        set tried {}
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
+                continue
+            }
+            set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            if {[dict exists $tried [$inst getName]] || [string match {[SD]DF*} $master] || [string match ICG* $master]} {
+                continue
+            }
+            dict set tried [$inst getName] 1
             set faster [flavour $master {_R _L _L _SL}]
             if {$faster eq ""} {
                 continue
             }
+            set slack_before [get_property $endpoint slack_max]
+            set hold_bar [expr {min([sta::worst_slack_cmd min], $eco_hold_margin_ps * 1e-12)}]
             swap_to $inst $faster
+            if {[get_property $endpoint slack_max] <= $slack_before || [sta::worst_slack_cmd min] < $hold_bar} {
+                swap_to $inst $master
+                continue
+            }
             lappend swaps [list [$inst getName] $master $faster]
             incr changed
-        }
-        if {$changed == 0} {
-            break
+            incr setup_swaps
+            if {[get_property $endpoint slack_max] >= $setup_margin_ps} {
+                break
+            }
         }
     }
+    if {$changed == 0} {
+        break
+    }
 }
+lappend lines "$mode setup swaps: $setup_swaps, [flow_slack_summary]"
 
 # Hold
 # Run r12 routed with 2.9 ps of hold at global route and -2.7 ps once
 # extracted (occ_core_pulses to the OCC counter at SS), and shift, which the
 # flow did not repair then, missed by 8.3 ps from scan_in[15]. On each path short
 # of the margin, the data cell nearest the endpoint that has a slower
-# flavour takes it, as long as the worst setup slack stays at the margin,
-# or where it is already under the margin, gets no worse. Run r14 routed
+# flavour takes it, as long as the endpoint gains, the worst hold slack
+# gets no worse, and the worst setup slack stays at the margin, or where it
+# is already under the margin, gets no worse. A trial on run r15's data
+# slowed the input buffer of scan_in[15] and its endpoint lost 27 ps, so the
+# endpoint is read again after each swap. Run r14 routed
 # with 8.7 ps of setup, in the solver far from the OCC counter, and a bar at
 # the margin alone then refused every hold swap.
 for {set round 0} {$round < $eco_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin_ps * 1e-12}] \
+    set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
         -group_path_count 200 -endpoint_path_count 1]
     if {[llength $paths] == 0} {
         break
     }
+    set path_pins [lmap path_end $paths {list [get_property $path_end endpoint] [lreverse [[$path_end path] pins]]}]
     set changed 0
-    foreach path_end $paths {
-        foreach pin [lreverse [[$path_end path] pins]] {
+    foreach entry $path_pins {
+        lassign $entry endpoint pins
+        foreach pin $pins {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
                 continue
@@ -137,8 +204,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
                 continue
             }
             set setup_bar [expr {min([sta::worst_slack_cmd max], $setup_margin_ps * 1e-12)}]
+            set hold_bar [expr {min([sta::worst_slack_cmd min], $eco_hold_margin_ps * 1e-12)}]
+            set slack_before [get_property $endpoint slack_min]
             swap_to $inst $slower
-            if {[sta::worst_slack_cmd max] < $setup_bar} {
+            if {[sta::worst_slack_cmd max] < $setup_bar || [get_property $endpoint slack_min] <= $slack_before ||
+                [sta::worst_slack_cmd min] < $hold_bar} {
                 swap_to $inst $master
                 continue
             }

@@ -38,6 +38,9 @@ foreach corner {ss ff} {
 # the mean clock arrival that they give.
 flow_read_sdc $::env(SDC_FUNC)
 lappend lines "final  [flow_slack_summary]"
+foreach domain {core tx orx cfg} {
+    lappend lines [flow_port_skew $domain]
+}
 flow_write_report finish.txt [join $lines \n]
 flow_write_report final_paths.txt [flow_capture {
     report_checks -path_delay max -scenes ss -fields {fanout cap slew} -digits 1

@@ -256,6 +256,81 @@ proc flow_behind_test_mux {inst} {
     return 0
 }
 
+proc flow_name_matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Clock pins of the flops, by instance name
+proc flow_clock_pins {} {
+    set pins {}
+    foreach pin [get_pins -quiet */CLK] {
+        dict set pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+    }
+    return $pins
+}
+
+# Flops of a domain that take an input port or drive an output port through
+# buffers, inverters and hold cells only (the scan flops have QN alone), the clock ports
+# and test controls left out
+proc flow_port_registers {domain} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[flow_name_matches [$bterm getName] $::occ_reference_skip] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                } else {
+                    set driver [$net getFirstOutput]
+                    set iterms [expr {$driver eq "NULL" ? {} : [list $driver]}]
+                }
+                foreach iterm $iterms {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match SDF* $master] || [string match DFF* $master]} {
+                        if {[flow_clock_domain $inst] eq $domain} {
+                            dict set registers [$inst getName] $inst
+                        }
+                    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+                        if {[$bterm getIoType] eq "INPUT"} {
+                            lappend next [[$inst findITerm Y] getNet]
+                        } else {
+                            lappend next [[$inst findITerm A] getNet]
+                        }
+                    }
+                }
+            }
+            set nets [lmap net $next {expr {$net eq "NULL" ? [continue] : $net}}]
+        }
+    }
+    dict values $registers
+}
+
+# Largest distance of a domain's port registers from their mean clock
+# arrival at the slow corner
+proc flow_port_skew {domain} {
+    set pins [flow_clock_pins]
+    set arrivals {}
+    foreach inst [flow_port_registers $domain] {
+        lappend arrivals [get_property [dict get $pins [$inst getName]] arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+        flow_fail "no port registers found in $domain"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set skew [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
+    format "port skew %-4s %6.1f ps over %4d registers, mean arrival %6.1f ps" $domain $skew [llength $arrivals] $mean
+}
+
 proc flow_is_scan_flop {inst} {
     string match {SDF*} [[$inst getMaster] getName]
 }

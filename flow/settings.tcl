@@ -73,6 +73,12 @@ set sram_repeater BUFx12_ASAP7_75t_SL
 set sram_repeater_span 60
 set sram_pair_distance 15
 set sram_tap_depths {2 3 4 5 6}
+# SRAM feeds aimed ahead of the core flops, in ps
+set sram_clock_advance {
+    u_datapath.u_tap_table.u_table.u_ram 40
+    u_datapath.u_tx_buffer.u_bank6.u_ram 40
+    u_datapath.u_tx_buffer.u_bank7.u_ram 40
+}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set insertion_target_ps 350
 set skew_target_ps 80
