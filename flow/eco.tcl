@@ -107,6 +107,37 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 set slew_left [regexp -all -line {\(VIOLATED\)} [flow_capture {report_check_types -max_slew -violators}]]
 lappend lines "$mode slew pins over the limit after the swaps: $slew_left"
 
+# Cells of a path's data part, from the endpoint back
+# A path lists its pins from the endpoint back to the clock port, through
+# the launch clock's tree. Until run r16 the ECO walked that list reversed,
+# from the clock port, so it took the first data cell after the start and
+# not the one nearest the endpoint, and a trial on run r15 slowed a core
+# tree buffer for hold, which moves every flop below it. Only the pins
+# ahead of the startpoint count now, and never a flop, a gate or a cell on
+# a clock net.
+proc data_cells {path_end} {
+    set pins [[$path_end path] pins]
+    set start [lsearch -exact $pins [get_property $path_end startpoint]]
+    if {$start < 0} {
+        flow_fail "no startpoint in the path to [get_full_name [get_property $path_end endpoint]]"
+    }
+    set cells {}
+    foreach pin [lrange $pins 0 [expr {$start - 1}]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL" || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} {
+            continue
+        }
+        if {[lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
 # Setup
 # Run r14 routed at +8.7 ps of setup at SS in the solver, under the 10 ps
 # margin, because extraction took back part of what the route stage's repair
@@ -126,22 +157,12 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     # A swap frees the paths that find_timing_paths returned, so their pins
     # are read first.
-    set path_pins [lmap path_end $paths {list [get_property $path_end endpoint] [lreverse [[$path_end path] pins]]}]
+    set path_cells [lmap path_end $paths {list [get_property $path_end endpoint] [data_cells $path_end]}]
     set changed 0
-    foreach entry $path_pins {
-        lassign $entry endpoint pins
-        set tried {}
-        foreach pin $pins {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
-                continue
-            }
-            set inst [$iterm getInst]
+    foreach entry $path_cells {
+        lassign $entry endpoint cells
+        foreach inst $cells {
             set master [[$inst getMaster] getName]
-            if {[dict exists $tried [$inst getName]] || [string match {[SD]DF*} $master] || [string match ICG* $master]} {
-                continue
-            }
-            dict set tried [$inst getName] 1
             set faster [flavour $master {_R _L _L _SL}]
             if {$faster eq ""} {
                 continue
@@ -174,9 +195,10 @@ lappend lines "$mode setup swaps: $setup_swaps, [flow_slack_summary]"
 # of the margin, the data cell nearest the endpoint that has a slower
 # flavour takes it, as long as the endpoint gains, the worst hold slack
 # gets no worse, and the worst setup slack stays at the margin, or where it
-# is already under the margin, gets no worse. A trial on run r15's data
-# slowed the input buffer of scan_in[15] and its endpoint lost 27 ps, so the
-# endpoint is read again after each swap. Run r14 routed
+# is already under the margin, gets no worse. In a trial with placement
+# estimates, a slower input buffer at scan_in[15] cost its endpoint 27 ps,
+# since the port's driver then saw another load, so the endpoint is read
+# again after each swap. Run r14 routed
 # with 8.7 ps of setup, in the solver far from the OCC counter, and a bar at
 # the margin alone then refused every hold swap.
 for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -185,20 +207,12 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     if {[llength $paths] == 0} {
         break
     }
-    set path_pins [lmap path_end $paths {list [get_property $path_end endpoint] [lreverse [[$path_end path] pins]]}]
+    set path_cells [lmap path_end $paths {list [get_property $path_end endpoint] [data_cells $path_end]}]
     set changed 0
-    foreach entry $path_pins {
-        lassign $entry endpoint pins
-        foreach pin $pins {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
-                continue
-            }
-            set inst [$iterm getInst]
+    foreach entry $path_cells {
+        lassign $entry endpoint cells
+        foreach inst $cells {
             set master [[$inst getMaster] getName]
-            if {[string match {[SD]DF*} $master]} {
-                continue
-            }
             set slower [flavour $master {_SL _L _L _R}]
             if {$slower eq ""} {
                 continue
