@@ -156,6 +156,25 @@ module power_tb;
     orx_data <= obs_samples[obs_line];
   end
 
+  // Root gate edges
+  // The flat netlist keeps the instance names of the two root ICGs, so their
+  // outputs show whether each gate stayed shut through a window.
+  int core_root_edges = 0;
+  int tx_root_edges = 0;
+  bit counting = 1'b0;
+
+  always @(posedge dut.\u_core_root.u_gate.u_icg .GCLK) begin
+    if (counting) begin
+      core_root_edges++;
+    end
+  end
+
+  always @(posedge dut.\u_tx_root.u_gate.u_icg .GCLK) begin
+    if (counting) begin
+      tx_root_edges++;
+    end
+  end
+
   // AXI4-Lite master
   // Every signal changes at a falling cfg edge and is judged at the next one.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
@@ -298,8 +317,15 @@ module power_tb;
       $display("idle window from %0.1f ns for %0.1f ns", $realtime, window_ns);
       $dumpfile(vcd);
       $dumpvars(1, dut);
+      counting = 1'b1;
       #(window_ns);
+      counting = 1'b0;
       $dumpflush;
+      $display("root gate edges in the window: core %0d, tx %0d", core_root_edges, tx_root_edges);
+      if (core_root_edges != 0 || tx_root_edges != 0) begin
+        $display("POWER ERROR: a root gate opened in the idle window");
+        return;
+      end
       $display("POWER WINDOW DONE");
       return;
     end
@@ -337,9 +363,16 @@ module power_tb;
     $display("full window from %0.1f ns for %0.1f ns", $realtime, window_ns);
     $dumpfile(vcd);
     $dumpvars(1, dut);
+    counting = 1'b1;
     #(window_ns);
+    counting = 1'b0;
     $dumpflush;
     $dumpoff;
+    $display("root gate edges in the window: core %0d, tx %0d", core_root_edges, tx_root_edges);
+    if (core_root_edges < int'($floor(window_ns / CORE_PERIOD))) begin
+      $display("POWER ERROR: the core root gate was shut for part of the full window");
+      return;
+    end
     axi_read(ADDR_STATUS, status);
     axi_read(ADDR_DELAY, delay_after);
     $display("STATUS %h, DELAY %h after the window", status, delay_after);

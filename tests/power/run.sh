@@ -11,6 +11,10 @@ out="${POWER_BUILD:-build/power}"
 threads="${THREADS:-4}"
 mkdir -p "$out"
 
+for tool in verilator sta python3 timeout md5sum; do
+  command -v "$tool" > /dev/null || { echo "missing tool $tool"; echo "POWER FAIL"; exit 1; }
+done
+
 models=(tests/reset/fakeram_256x128.sv tests/reset/fakeram7_256x32.sv sim/fakeram7_64x256.sv)
 for file in "$netlist" ${spef:+"$spef"} tests/power/power_tb.sv tests/power/power.tcl tests/power/power_ratio.py \
     tests/reset/kit_cells.py tests/reset/seq_cells.v constraints/func.sdc \
@@ -45,9 +49,9 @@ if [ -x "$out/obj/power_sim" ] && [ "$(cat "$out/build.stamp" 2>/dev/null)" = "$
 else
   rm -f "$out/build.stamp" "$out/obj/power_sim"
   start=$(date +%s)
-  verilator --binary --timing --trace --trace-underscore -j "$threads" --top-module power_tb \
+  timeout 3600 verilator --binary --timing --trace --trace-underscore -j "$threads" --top-module power_tb \
     -Mdir "$out/obj" -o power_sim -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps "${sources[@]}" \
-    > "$out/build.log" 2>&1 || { grep "%Error" "$out/build.log" | head -20; echo "POWER FAIL"; exit 1; }
+    > "$out/build.log" 2>&1 || { grep "%Error" "$out/build.log" | head -20; tail -3 "$out/build.log"; echo "POWER FAIL"; exit 1; }
   echo "$stamp" > "$out/build.stamp"
   echo "build $(( $(date +%s) - start )) s"
 fi
@@ -55,9 +59,11 @@ fi
 # One run per window
 for window in idle full; do
   rm -f "$out/$window.vcd" "$out/$window.json"
-  "$out/obj/power_sim" +case=tests/cases/workload +taps=tests/cases/taps_t4.hex +window=$window \
-    +vcd="$out/$window.vcd" > "$out/sim_$window.log" 2>&1 || true
+  sim_status=0
+  timeout 900 "$out/obj/power_sim" +case=tests/cases/workload +taps=tests/cases/taps_t4.hex +window=$window \
+    +vcd="$out/$window.vcd" > "$out/sim_$window.log" 2>&1 || sim_status=$?
   grep -v "^- " "$out/sim_$window.log"
+  [ $sim_status -ne 124 ] || { echo "the $window window timed out after 900 s"; echo "POWER FAIL"; exit 1; }
   grep -qx "POWER WINDOW DONE" "$out/sim_$window.log" || { echo "the $window window did not complete"; echo "POWER FAIL"; exit 1; }
   [ -s "$out/$window.vcd" ] || { echo "no activity file $out/$window.vcd"; echo "POWER FAIL"; exit 1; }
 done
@@ -67,13 +73,13 @@ pids=()
 for window in idle full; do
   POWER_LIBS="${libs[*]}" POWER_NETLIST="$netlist" POWER_SDC=constraints/func.sdc POWER_SPEF="$spef" \
     POWER_SCOPE=power_tb/dut POWER_VCD="$out/$window.vcd" POWER_JSON="$out/$window.json" \
-    sta -no_init -exit tests/power/power.tcl > "$out/sta_$window.log" 2>&1 &
+    timeout 1800 sta -no_init -exit tests/power/power.tcl > "$out/sta_$window.log" 2>&1 &
   pids+=($!)
 done
 status=0
 for pid in "${pids[@]}"; do
   wait "$pid" || status=1
 done
-[ $status -eq 0 ] || { echo "OpenSTA failed, see $out/sta_idle.log and $out/sta_full.log"; echo "POWER FAIL"; exit 1; }
+[ $status -eq 0 ] || { echo "OpenSTA failed or timed out, see $out/sta_idle.log and $out/sta_full.log"; echo "POWER FAIL"; exit 1; }
 
-python3 tests/power/power_ratio.py "$out/sta_idle.log" "$out/idle.json" "$out/sta_full.log" "$out/full.json"
+python3 tests/power/power_ratio.py ${spef:+--spef} "$out/sta_idle.log" "$out/idle.json" "$out/sta_full.log" "$out/full.json"
