@@ -155,3 +155,12 @@ sign-off command on the extracted layout.
      - 0
      - +3.0 at FF, +4.5 at SS (sign-off, every mode)
      - ``r14_full_flow.rst``
+   * - r15
+     - RTL of ``9fd7814``, flow of ``27b3764``
+     - clean rebuild of r14 to GDS (same figures at every stage); func hold buffers counted by endpoint class; trial of delayed reset synchronizers to the hold repair (withdrawn) and of earlier SRAM feeds (kept)
+     - 73,034
+     - 53.83% (start), 55.07% (final)
+     - +8.7 (flow's extraction, SS)
+     - 0
+     - +3.0 (flow's extraction); 2,063 func hold buffers, 1 on a reset path
+     - ``r15_hold_classes.rst``

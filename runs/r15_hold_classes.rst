@@ -86,6 +86,40 @@ that the OCC group's 15 ps match holds at SS only (core 27.9 ps and tx
 went on when a group ended short of its target. The stage now stops there,
 and the specification gives the FF figures.
 
-Not run on the trial: routing, extraction, sign-off and any simulation.
+Earlier SRAM feeds
+------------------
+
+The count put 262 endpoints on the tap table's inputs and 192 on those of
+transmit banks 6 and 7. Their inputs need about 50 ps of hold in the
+SRAM views and are written by flops clocked at the mean arrival, while
+their setup had room to spare. A second trial on r15's placed database
+aimed those two feeds 40 ps ahead of the core flops (``sram_clock_advance``
+in the settings):
+
+.. code-block:: text
+
+   SRAM pins         clock (ps)   input setup (ps)   input hold (ps)   read setup (ps)
+   tap table         302.5        354.1              -46.5             355.1
+   tx banks 6, 7     307.4        183.8              -23.6             265.6
+
+.. code-block:: text
+
+   class          buffers  endpoints  before (ps)   after (ps)
+   scan_si            830        825        -23.2         17.0
+   reset                1          3         11.8         33.9
+   crossing           700        376        -32.5         15.6
+   other              188        135        -41.5         15.1
+   unattributed         7          0            -            -
+   total             1726       1339
+
+Banks 6 and 7 moved 43 ps and their 192 endpoints need no buffer now. The
+tap table's feed already starts at the shallowest tree level that the
+stage tries, so it moved 15 ps (287.2 ps against a target of 267.5 ps),
+and its write data still needs about two buffers on each bit. A trial that let the
+feeds start one level higher did not move it further. The func hold
+buffers fell from 2,063 to 1,726, and tree setup was unchanged (-26.9 ps,
++9.7 ps after repair). The feeds went into the flow of run r16.
+
+Not run on the trials: routing, extraction, sign-off and any simulation.
 Every figure here rests on placement parasitics, and those through the
 SRAMs on their typical-only views.
