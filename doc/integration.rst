@@ -11,58 +11,83 @@ Floorplan section.
 Views
 -----
 
-Every view is built by ``make`` into ``build/heron_orx``. The flow reads
-the ASAP7 platform in place under ``$FLOW_HOME/platforms/asap7``, and
-``THREADS`` sets the thread count (8 by default).
+The block is handed over as a hard macro. ``make views`` builds the views
+below from the final database into ``build/heron_orx/views`` and fails when
+one is missing or empty, or when the LEF, the netlist, the SPEF and the
+three Liberty models do not list the same 286 signal pins with the same
+directions. ``make check_views_damaged`` shows that check failing on damaged
+copies. Views are built, never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Target
-   * - synthesized netlist
-     - ``1_synth.v``
-     - ``make synth``
-   * - floorplan with power grid and scan flops
-     - ``2_floorplan.odb``
-     - ``make floorplan``
-   * - placed design with stitched chains
-     - ``3_place.odb``
-     - ``make place``
-   * - scan chain lengths and order
-     - ``reports/scan_chains.txt``, ``reports/scan_order.txt``
-     - ``make place``
-   * - clock trees before repair (insertion and skew)
-     - ``reports/cts_trial.txt``
-     - ``make cts_trial``
-   * - routed database
-     - ``5_route.odb``, and ``5_eco.odb`` after the Vt-swap ECO
-     - ``make route``, ``make eco``
-   * - final database, DEF, netlist and SPEF
-     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
-     - ``make finish``
-   * - GDS
-     - ``6_final.gds``
-     - ``make gds``
-   * - timing after placement, every mode
-     - ``reports/timing.txt``
-     - ``make reports``
-   * - floorplan and scan check
-     - ``logs/check.log``
-     - ``make check``
-   * - constraints by mode
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
-     - (source files)
+     - Notes
+   * - layout
+     - ``heron_orx.gds``
+     - the final GDS, with fill
+   * - abstract
+     - ``heron_orx.lef``
+     - 266.328 x 178.47 um, pins on the edges below, M1 to M7 blocked over
+       the whole die, M8 and M9 free
+   * - timing models
+     - ``heron_orx_ss.lib``, ``heron_orx_ff.lib``, ``heron_orx_tt.lib``
+     - ``func`` mode from the final layout and its parasitics, one corner a
+       session, the TT model for power
+   * - netlist
+     - ``heron_orx.v``
+     - final netlist with fill and taps
+   * - parasitics
+     - ``heron_orx.spef``
+     - from OpenROAD's extraction of the final database
+   * - constraints
+     - ``heron_orx_func.sdc``, ``heron_orx_shift.sdc``,
+       ``heron_orx_capture.sdc``
+     - written by the timer after the case analysis and the port-arrival
+       references are resolved, so they read without any helper. The
+       source constraints are copied to ``constraints/`` beside them.
 
-The LEF abstract and a Liberty timing model of the block are not built
-yet. The SPEF is written by OpenROAD's extraction from the final database;
-the sign-off command extracts its own.
+The models carry no on-chip-variation derates and no clock uncertainty,
+since ``write_timing_model`` leaves both out, so the chip must apply its own.
+Their setup and hold arcs are scalar, taken at zero input transition, and
+``scan_en``, ``test_mode`` and the constant or unread AXI4-Lite bits have no
+arcs. Every figure in the models rests on the SRAMs' typical-only Liberty and
+is an estimate. The flow's own outputs (``make synth`` to ``make gds``) stay
+in ``build/heron_orx`` as before, and ``reports/scan_order.txt`` lists the
+chains for pattern generation.
 
-The SDC files are written for the block. ``ports.sdc`` sources the sign-off
-command's ``sdc.tcl`` to find the mean clock arrival at the port registers,
-and the case analysis names pins inside the clock roots. At chip level the
-block should be timed from its Liberty model with the budgets below.
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - north
+     - M5
+     - 35
+     - ``tx_clk``, ``tx_rst_n``, ``tx_data[31:0]``, ``tx_trigger``
+   * - west
+     - M4
+     - 34
+     - ``orx_clk``, ``orx_rst_n``, ``orx_data[31:0]``
+   * - east
+     - M4
+     - 176
+     - ``m_axis_*`` (67), ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*`` (106),
+       ``irq``
+   * - south
+     - M5
+     - 41
+     - ``core_clk``, ``core_rst_n``, ``shift_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
+       ``occ_core_pulses[1:0]``, ``occ_tx_pulses[1:0]``
+
+``VDD`` and ``VSS`` are the M7 straps described under Supply.
 
 Clocks
 ------
@@ -97,6 +122,38 @@ Clocks
 
 Periods, the insertion and skew targets and the crossings are in the
 specification's Clocks section.
+
+The chip balances its clock tree against the latency inside the block. The
+Liberty models carry it as insertion arcs. The table gives their range at SS
+and FF (run r15), from the earliest sink, the OCC flops on the raw clock, to
+the latest flop behind the root gate. The port budgets count from the mean
+arrival at the port registers, which the final report of the flow gives as
+``port skew`` lines, about 306 ps for core and 292 ps for cfg at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS
+     - Insertion at FF
+   * - ``core_clk``
+     - 55.5 to 287.6 ps
+     - 39.2 to 200.0 ps
+   * - ``cfg_clk``
+     - 200.8 to 229.1 ps
+     - 119.5 to 142.3 ps
+   * - ``tx_clk``
+     - 58.2 to 210.3 ps
+     - 35.5 to 146.3 ps
+   * - ``orx_clk``
+     - 211.0 to 270.0 ps
+     - 130.1 to 174.8 ps
+
+``core_clk`` and ``cfg_clk`` are the pair that the chip must balance, because
+their crossing registers have no synchronizer. Inside the block the cfg tree
+is delayed to the core tree's mean, and the two differ by 36.6 ps at the
+crossing registers (run r14, limit 80 ps), so the skew that the chip adds
+between the two pins must stay within the remainder.
 
 What the block expects of the chip
 ----------------------------------
@@ -169,6 +226,50 @@ next ``core_clk`` edge at the port registers.
      - 890 ps
      - 0
 
+The built Liberty models give what the block itself needs at its pins
+(run r15, the largest requirement of each group, clock-to-output at a 5 fF
+load). They hold no derates or uncertainty, so the chip adds its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, SS / FF
+     - Hold, SS / FF
+     - Clock to output, SS / FF
+   * - ``tx_data``, ``tx_trigger``
+     - 28.8 / -27.2 ps
+     - 104.5 / 90.2 ps
+     -
+   * - ``orx_data``
+     - 13.6 / -43.3 ps
+     - 97.5 / 94.7 ps
+     -
+   * - ``m_axis_tready``
+     - 94.3 / 7.9 ps
+     - 183.1 / 136.8 ps
+     -
+   * - AXI4-Lite inputs
+     - 431.5 / 190.7 ps
+     - 110.1 / 82.9 ps
+     -
+   * - ``occ_*_pulses``
+     - 28.0 / -1.1 ps
+     - 206.4 / 112.3 ps
+     -
+   * - stream outputs
+     -
+     -
+     - 405.1 to 505.9 / 250.8 to 294.6 ps
+   * - AXI4-Lite outputs, ``irq``
+     -
+     -
+     - 370.6 to 459.2 / 210.7 to 248.1 ps
+   * - ``scan_out``
+     -
+     -
+     - 461.9 to 573.8 / 286.1 to 361.7 ps
+
 Every AXI4-Lite output and ``irq`` comes straight from a register. In shift
 and capture the same budgets hold against whichever clock drives the port
 registers in that mode. The scan, OCC and test-mode reset budgets are in the
@@ -191,6 +292,27 @@ in reset.
 In test mode each reset pin bypasses its synchronizer and is held steady by
 the tester through a pattern.
 
+Every pin must be held low for at least 40.7 ns (10 orx periods), which the
+specification's Resets section derives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+   * - ``core_rst_n``
+     - sequencer, solver, datapath control, stream output, FIFO read sides;
+       a capture or alignment in progress ends with no event
+   * - ``tx_rst_n``
+     - tx capture control, tx FIFO write side; a capture in progress ends
+       with ``ERROR`` code 3
+   * - ``orx_rst_n``
+     - orx capture control, obs FIFO write side; a capture in progress
+       ends with ``ERROR`` code 3
+   * - ``cfg_rst_n``
+     - registers and the AXI4-Lite slave; an alignment in progress runs to
+       its end and its events are dropped
+
 Test mode
 ---------
 
@@ -199,8 +321,27 @@ while shifting and 0 for capture. There are 16 chains, chain ``i`` running
 from ``scan_in[i]`` to ``scan_out[i]``: 12 for core, 2 for cfg and one each
 for tx and orx. The scan flops have only an inverted output, so the data
 inverts at every stage, and ``reports/scan_order.txt`` lists every chain in
-shift order for pattern generation. The chain lengths and the shift time at
-100 MHz are in the specification's Scan section.
+shift order for pattern generation. The shift time at 100 MHz is in the
+specification's Scan section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops per chain
+   * - 0 to 11
+     - core
+     - 534 or 535
+   * - 12 and 13
+     - cfg
+     - 336
+   * - 14
+     - tx
+     - 609
+   * - 15
+     - orx
+     - 353
 
 The core and tx test muxes are switched by ``scan_en`` taken through two
 flops on the raw ``core_clk`` and ``tx_clk``, and the OCC counters run on the
@@ -239,8 +380,16 @@ pattern.
 
 With a 10 ns tester cycle all of this is met by keeping ``scan_en`` low for
 at least one full cycle and leaving at least one full cycle between every
-``scan_en`` edge and the nearest ``shift_clk`` edge. The root gates are shut while the muxes switch,
-so no truncated pulse reaches a tree in either direction.
+``scan_en`` edge and the nearest ``shift_clk`` edge. The root gates are shut
+while the muxes switch, so no truncated pulse reaches a tree in either
+direction.
+
+Keep to that full cycle. ``scan_en`` reaches the tx root's synchronizer
+through its buffer tree about 0.97 ns late at SS, and the OCC simulation on
+the layout of run r15 (``tests/occ/layout.sh``) lost the first shift pulse
+after capture at the tx leaf when ``scan_en`` rose exactly three tx periods
+(3.05 ns) ahead of it. About 3.2 ns is needed there. Every pulse count and
+width passed at SS and FF.
 
 Supply
 ------
@@ -249,21 +398,35 @@ The block has one supply domain, ``VDD`` and ``VSS``, with no power switches.
 Its pins are the M7 straps of its grid. They run north to south over the full
 core height, 0.544 um wide, with a ``VSS`` and ``VDD`` pair every 21.6 um and
 ``VDD`` 1.088 um east of ``VSS``. The first ``VSS`` strap is centred 2.0 um
-in from the west core edge. The run in the specification's Floorplan section
-has 12 straps of each net. The chip grid should connect to every strap
-from M8.
+in from the west core edge. The abstract of run r15 has 13 straps of each
+net. The chip grid should connect to every strap from M8.
 
 The static drop inside the block, from the M7 pins to the cells, is held to
 3% of the supply on each rail (19 mV at 0.63 V). The drop of the chip grid
 down to those pins adds to it and has to fit in the chip's own budget. The
 macro powers used for the analysis are in the specification's Power section.
 
-Not yet delivered
------------------
+Power
+-----
 
-* LEF abstract and Liberty timing model of the block
-* a test protocol file for pattern generation
+Power at TT over the bench's workload is 115.3 mW for the whole block
+(run r14 sign-off, macros included). The standard cells in an idle window,
+with core and tx gated and orx, cfg and the converters' clocks running,
+take 3.6% of what they take in a fit pass (1.268 against 34.991 mW, run
+r15, limit 15%). The static drop inside the block at the workload's power is
+1.68% of the supply on ``VDD`` and 1.76% on ``VSS`` (run r14 sign-off), so
+the chip grid down to the M7 straps has the rest of the 3%.
 
-The routed insertion delay and skew, static IR drop and the idle power
-ratio are measured on each routed run; the figures and the run that gave
-them are in the README.
+Estimates and what was not run
+------------------------------
+
+* Every timing and power figure through the SRAMs rests on their
+  typical-only Liberty, which serves every corner, and is an estimate. So
+  are the Liberty models of the block.
+* The DRC deck ran on 98 of the die's 486 windows, and LVS traced metal and
+  vias to the cells' pins, since the kit has no LVS deck.
+* The OCC simulation on the layout covers the clock network of core and tx
+  and one leaf each, with one delay set per corner and no on-chip
+  variation. orx and cfg capture on ``shift_clk`` were not simulated there.
+* There is no test protocol file for pattern generation yet. The chains,
+  their order and the capture protocol above are what it would hold.
