@@ -173,9 +173,18 @@ $(BUILD)/5_eco.odb: $(BUILD)/stamps/eco
 	$(call run,5_eco_apply,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_apply.tcl)
 	@cat $(BUILD)/reports/eco_func.txt $(BUILD)/reports/eco_shift.txt $(BUILD)/reports/eco_capture.txt
 
+# Buffers on the nets whose slew the Vt swaps could not mend, with only
+# those nets routed again
+$(BUILD)/stamps/slew: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_eco.odb flow/slew.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+
+$(BUILD)/5_slew.odb: $(BUILD)/stamps/slew
+	$(call run,5_slew,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/slew.tcl)
+	@cat $(BUILD)/reports/slew.txt
+
 # Fill, final database, netlist and parasitics
-$(BUILD)/stamps/finish: $(BUILD)/5_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_eco.odb flow/finish.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
+$(BUILD)/stamps/finish: $(BUILD)/5_slew.odb FORCE
+	$(call stamp,$(BUILD)/5_slew.odb flow/finish.tcl $(FLOW_LIB) $(SDC_ALL) $(FF_LIBS),)
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	$(call run,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)

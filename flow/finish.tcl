@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/lib.tcl
 
-flow_read_db_corners $build_dir/5_eco.odb
+flow_read_db_corners $build_dir/5_slew.odb
 set ::clock_tree_built 1
 flow_set_layers
 
