@@ -10,7 +10,9 @@ The picture shows the final GDS of run r14 (a clean build of commit `27b3764` fr
 
 The RTL is frozen at its state since commit `9fd7814`. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit message.
 
-Run r14 is **signed off**: `signoff run signoff/heron_orx.toml` on its final database, GDS, netlist and SPEF ended in SIGNOFF PASS, with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable (r14 sign-off, run on commit `76e70e6`, whose flow is that of `27b3764`; 45 min at `-j 8`). A second run with `--release`, which admits nothing open and compares the figures with `runs/signoff.csv`, also ended in SIGNOFF PASS (29 passed, record included; 52 min). The pending list has no rows. The project's own checks (clocks, area, reset, scan shift, idle power) pass on the same database.
+Run r14 is the last run **signed off** in full: `signoff run signoff/heron_orx.toml` on its final database, GDS, netlist and SPEF ended in SIGNOFF PASS, with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not applicable (r14 sign-off, run on commit `76e70e6`, whose flow is that of `27b3764`; 45 min at `-j 8`). A second run with `--release` also ended in SIGNOFF PASS (29 passed, record included; 52 min). The project's own checks pass on the same database.
+
+Run r16 (`runs/r16_release.rst`) is `make signoff` from a clean clone, with the flow of commit `5449e30`: SRAM feeds of the tap table and transmit banks 6 and 7 aimed 40 ps ahead (func hold buffers 2,063 to 1,726), an ECO that now takes its slack bounds in ps and swaps Vt for setup, slew and hold in every mode, and a slew stage that buffers the nets a Vt swap cannot mend. Its flow reached setup +10.3 ps and hold +4.9 ps in every mode before the slew stage. Its sign-off had not ended when this README was written, so the release is not declared here.
 
 The figures below come from run r14 unless the row says otherwise. Every timing figure rests on the SRAM macros' typical-only Liberty and is an estimate, and so are power and IR drop.
 
