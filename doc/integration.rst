@@ -128,7 +128,8 @@ Liberty models carry it as insertion arcs. The table gives their range at SS
 and FF (run r15), from the earliest sink, the OCC flops on the raw clock, to
 the latest flop behind the root gate. The port budgets count from the mean
 arrival at the port registers, which the final report of the flow gives as
-``port skew`` lines, about 306 ps for core and 292 ps for cfg at SS.
+``port skew`` lines (run r16 at SS: core 297.6 ps, cfg 274.9 ps, tx 222.6 ps,
+orx 347.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +152,8 @@ arrival at the port registers, which the final report of the flow gives as
 
 ``core_clk`` and ``cfg_clk`` are the pair that the chip must balance, because
 their crossing registers have no synchronizer. Inside the block the cfg tree
-is delayed to the core tree's mean, and the two differ by 36.6 ps at the
-crossing registers (run r14, limit 80 ps), so the skew that the chip adds
+is delayed to the core tree's mean, and the two differ by 33.6 ps at the
+crossing registers (run r16, limit 80 ps), so the skew that the chip adds
 between the two pins must stay within the remainder.
 
 What the block expects of the chip

@@ -64,8 +64,75 @@ Func hold buffers by class (``make hold_classes``), against r15:
    unattributed            31            7              0                -               -
    total                2,063        1,726          1,339
 
-The route stage took 81 minutes, against 40 in r14, because other runs
-shared the machine.
+The slew stage put one BUFx4 half way along the QN net of
+``stage_obs[0][60]`` (at 207.1, 45.9 um) and routed again. The router
+swept the whole die in each pass (49, 35, then 0 violations) and the stage
+took 57 minutes. The route stage took 81 minutes, against 40 in r14,
+because other runs shared the machine.
+
+.. code-block:: text
+
+   slew buffer 0 on _003121_ for 2 loads at (207.1, 45.9) um
+   final  setup WNS     10.0 ps  TNS        0.0 ps      0 failing  hold WNS     4.9 ps      0 failing
+   port skew core    4.1 ps over   66 registers, mean arrival  297.6 ps
+   port skew tx      7.4 ps over   32 registers, mean arrival  222.6 ps
+   port skew orx     3.6 ps over   32 registers, mean arrival  347.4 ps
+   port skew cfg     3.5 ps over   38 registers, mean arrival  274.9 ps
+
+The port skew lines are the flow's own, read after the final SPEF and the
+constraints in that order. The sign-off reads its port skew against the
+mean of every register on a port path, which also counts the scan and OCC
+ports' registers, so the two are compared where they name the same clock.
+
+Own checks on the final database and SPEF (``scripts/run_checks.sh``):
+
+.. code-block:: text
+
+   PASS: starting utilization 53.83 %, cells, taps and macros over the core (target 54 % +/- 1)
+   PASS: SLVT share 9.92 % of 72592 cells, without taps, fill, decap and macros (limit 32 %)
+   PASS: core insertion 316.0 ps (limit 350 ps)
+   PASS: core skew 72.9 ps (limit 80 ps)
+   PASS: tx insertion 239.1 ps (limit 350 ps)
+   PASS: tx skew 38.5 ps (limit 80 ps)
+   PASS: core to cfg skew 33.6 ps at 943 crossing registers (limit 80 ps)
+
+Core skew rose from 55.9 ps (r14) to 72.9 ps, because the earlier feed of
+transmit banks 6 and 7 makes bank 7 the earliest sink (243.1 ps, against
+316.0 ps at the latest flop). The 80 ps limit counts the SRAMs as sinks, so
+that feed's 40 ps spends most of what was left of it.
+
+The worst paths
+---------------
+
+``make worst_paths`` lists, for each mode and corner, the 20 worst setup
+and hold endpoints of each path group (clock) with their class. It ran on
+the database before the slew stage, with the flow's extraction:
+
+.. code-block:: text
+
+   func ss setup by class: reg_to_reg 10.3, crossing 48.0, reset 93.5, input 195.6
+   func ss hold by class: input 10.4, scan_si 29.3, reset 36.0, crossing 36.4
+   func ff setup by class: input 241.9, crossing 406.0, reset 459.3
+   func ff hold by class: scan_si 4.9, input 7.3, sram 9.7, reset 14.8
+   shift ss setup by class: input 193.4, crossing 407.6, reg_to_reg 509.6, scan_si 5318.2, output 5360.5, reset 5523.5
+   shift ss hold by class: input 22.1, scan_si 29.3, reset 36.0, reg_to_reg 178.5
+   shift ff setup by class: input 311.4, crossing 656.8, reg_to_reg 693.8, scan_si 5468.3, output 5508.2, reset 5680.0
+   shift ff hold by class: scan_si 4.9, input 12.5, reg_to_reg 87.5
+   capture ss setup by class: reg_to_reg 10.3, input 195.6, reset 4912.1
+   capture ss hold by class: input 10.4, scan_si 29.3, reset 36.0
+   capture ff setup by class: input 241.9, reset 5319.8
+   capture ff hold by class: scan_si 4.9, input 7.3, sram 9.7, reset 14.8
+
+Every class ends above the ECO's hold margin of 3 ps, and none ends under
+the 10 ps setup margin either. The worst register path is +10.3 ps
+(``u_fold.coef_now[1][7]`` to ``part_sum[1][161]``, then ``sum_row`` to
+``sum_shift_q`` at +10.7 ps), and the solver's ``wide_a_q[40]`` to
+``determinant1_q[24]``, +8.7 ps in r14, is now +13.7 ps after two AO21
+swaps. The final report reads +10.0 ps after the slew buffer. The fold
+coefficient scan path, +3.0 ps at FF in r14, is +4.9 ps. It is a direct QN
+to SI hop with no cell between, so only a hold buffer, not a Vt swap, could
+add to it. The capture mode's lists were not written in time for this
+record.
 
 Checks of the flow's own
 ------------------------
