@@ -164,3 +164,12 @@ sign-off command on the extracted layout.
      - 0
      - +3.0 (flow's extraction); 2,063 func hold buffers, 1 on a reset path
      - ``r15_hold_classes.rst``
+   * - r16
+     - RTL of ``9fd7814``, flow of ``5449e30``
+     - ``make signoff`` from a clean clone: earlier SRAM feeds, ECO in ps with setup swaps in every mode, slew stage; release sign-off started
+     - 72,592
+     - 53.83% (start), 55.00% (final)
+     - +10.0 (flow's extraction, SS)
+     - 0
+     - +4.9 (flow's extraction, every mode); 1,726 func hold buffers
+     - ``r16_release.rst``

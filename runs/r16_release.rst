@@ -146,3 +146,39 @@ placed database, it stopped as it should::
 ``scripts/hold_classes.tcl`` and ``scripts/worst_paths.tcl`` stop on a
 missing or empty input (``FAIL: missing or empty /tmp/empty.list``,
 ``FAIL: missing or empty /nonexistent.odb``).
+
+Sign-off
+--------
+
+The first ``make signoff`` was stopped after the ECO, when its report
+showed the two slew pins, and the clone was fast-forwarded to the slew
+stage. ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` then ran on
+the final database, comparing its figures with r14's ``runs/signoff.csv``.
+Its lines at the time of this record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  bench        19 of 19 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  crossings    13 of 13 items passed, 240 s
+   PASS  coverage     3 of 3 items passed, 241 s
+   PASS  lvs          7 of 7 items passed, 633 s
+   PASS  gatesim      24 of 24 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 1656 s
+   PASS  drc          3 of 3 items passed, 1674 s
+   PASS  rtl          6 of 6 items passed, 1713 s
+   PASS  power        7 of 7 items passed, 1726 s
+   PASS  grid         7 of 7 items passed, 2075 s
+   PASS  placement    4 of 4 items passed, 2094 s
+   PASS  ir           2 of 2 items passed, 2441 s
+   PASS  macros       15 of 15 items passed, 2441 s
+
+The timing checks, routing, goals and record had not reported, so r16 is
+not signed off in this record. The own checks ran beside it on the same
+final database (``make own_checks``, 27 min) and passed: the clock and area
+lines above, four-state reset on the RTL and the netlist, scan shift of all
+16 chains, and idle power at 3.6% (1.269 against 35.001 mW at TT).
