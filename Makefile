@@ -243,8 +243,8 @@ hold_classes: $(BUILD)/4_cts.odb
 	  || { tail -20 $(BUILD)/logs/hold_classes_buffers.log; exit 1; }
 	@cat $(BUILD)/reports/hold_classes_func.txt
 
-# The 20 worst setup and hold endpoints of every mode at SS and FF, by class,
-# on the final layout with its SPEF
+# The 20 worst setup and hold endpoints of every mode at SS and FF (over all
+# path groups) and the worst slack of each class, on the final layout with its SPEF
 worst_paths: $(BUILD)/6_final.odb
 	@for mode in $(MODES); do \
 	  WORST_MODE=$$mode WORST_DB=$(BUILD)/6_final.odb WORST_SPEF=$(BUILD)/6_final.spef \

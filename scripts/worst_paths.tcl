@@ -1,9 +1,10 @@
 # The worst setup and hold endpoints of one mode at SS and FF, by class
 #
 # Reads the final database and its SPEF at both corners, then the mode's
-# constraints. For each corner and check it lists the WORST_COUNT worst
-# endpoints with their slack, startpoint and class, and the worst slack of
-# each class. Classes, first match wins: scan SI, SRAM pin, reset, input
+# constraints. For each corner and check it reads the WORST_COUNT worst
+# endpoints of every path group, lists the WORST_COUNT worst of the mode
+# with their slack, startpoint and class, and gives the worst slack of each
+# class over every endpoint read. Classes, first match wins: scan SI, SRAM pin, reset, input
 # port, output port, crossing (launch and capture clocks differ), and
 # register to register within one clock.
 
@@ -63,22 +64,32 @@ foreach corner {ss ff} {
         if {[llength $path_ends] == 0} {
             flow_fail "no $check paths at $corner in $mode"
         }
+        # The search gives up to $count endpoints in each path group; the
+        # worst $count of the mode lie among them. The worst slack of each
+        # class is taken over every endpoint read, so that a class outside
+        # the worst $count still shows.
+        set ranked {}
         set worst {}
-        lappend lines "$mode $corner $check: $count worst endpoints"
         foreach path_end $path_ends {
-            set class [path_class $path_end]
             set slack [get_property $path_end slack]
             if {![string is double -strict $slack]} {
                 flow_fail "unreadable slack $slack"
             }
+            set class [path_class $path_end]
             if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
                 dict set worst $class $slack
             }
+            lappend ranked [list $slack $class $path_end]
+        }
+        set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+        lappend lines "$mode $corner $check: the $count worst endpoints of the mode ([llength $path_ends] read from its path groups)"
+        foreach item $ranked {
+            lassign $item slack class path_end
             lappend lines [format "  %8.1f ps  %-10s %s -> %s" $slack $class \
                 [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
         }
         set summary [lmap {class slack} $worst {format "%s %.1f" $class $slack}]
-        lappend lines "$mode $corner $check by class: [join $summary {, }]"
+        lappend lines "$mode $corner $check by class (every endpoint read): [join $summary {, }]"
     }
 }
 
