@@ -71,7 +71,7 @@ define run
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
 endef
 
-.PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged hold_classes worst_paths clock_area check_clock_damaged own_checks views check_views_damaged signoff ci clean FORCE
+.PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged hold_classes worst_paths port_skew_spef clock_area check_clock_damaged own_checks views check_views_damaged signoff ci clean FORCE
 FORCE:
 
 all: grid reports cts_trial
@@ -262,6 +262,16 @@ check_clock_damaged: $(BUILD)/3_place.odb $(BUILD)/reports/cts_trial.txt
 
 # The project's own figures on the final layout: clocks, area, reset,
 # scan shift and idle power
+# Port skew of the final database under another SPEF (the sign-off's, for
+# example), at SS alone, against the flow's own lines in reports/finish.txt
+PORT_SKEW_SPEF ?= $(BUILD)/6_final.spef
+port_skew_spef: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	@PORT_SKEW_DB=$(BUILD)/6_final.odb PORT_SKEW_SPEF=$(PORT_SKEW_SPEF) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/port_skew_spef.tcl > $(BUILD)/logs/port_skew_spef.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/port_skew_spef.log; exit 1; }
+	@grep -E "^(spef|port skew|arrival)" $(BUILD)/logs/port_skew_spef.log
+
 own_checks: $(BUILD)/6_final.odb
 	@status=0; \
 	  scripts/run_checks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef || status=1; \
