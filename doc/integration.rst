@@ -125,7 +125,7 @@ specification's Clocks section.
 
 The chip balances its clock tree against the latency inside the block. The
 Liberty models carry it as insertion arcs. The table gives their range at SS
-and FF (run r15), from the earliest sink, the OCC flops on the raw clock, to
+and FF (run r16), from the earliest sink, the OCC flops on the raw clock, to
 the latest flop behind the root gate. The port budgets count from the mean
 arrival at the port registers, which the final report of the flow gives as
 ``port skew`` lines (run r16 at SS: core 297.6 ps, cfg 274.9 ps, tx 222.6 ps,
@@ -138,17 +138,17 @@ orx 347.4 ps).
      - Insertion at SS
      - Insertion at FF
    * - ``core_clk``
-     - 55.5 to 287.6 ps
-     - 39.2 to 200.0 ps
+     - 57.5 to 286.6 ps
+     - 40.6 to 198.6 ps
    * - ``cfg_clk``
-     - 200.8 to 229.1 ps
-     - 119.5 to 142.3 ps
+     - 202.7 to 233.7 ps
+     - 121.1 to 146.3 ps
    * - ``tx_clk``
-     - 58.2 to 210.3 ps
-     - 35.5 to 146.3 ps
+     - 61.9 to 213.1 ps
+     - 37.4 to 143.6 ps
    * - ``orx_clk``
-     - 211.0 to 270.0 ps
-     - 130.1 to 174.8 ps
+     - 213.6 to 266.0 ps
+     - 130.6 to 169.3 ps
 
 ``core_clk`` and ``cfg_clk`` are the pair that the chip must balance, because
 their crossing registers have no synchronizer. Inside the block the cfg tree
@@ -228,8 +228,18 @@ next ``core_clk`` edge at the port registers.
      - 0
 
 The built Liberty models give what the block itself needs at its pins
-(run r15, the largest requirement of each group, clock-to-output at a 5 fF
+(run r16, the largest requirement of each group, clock-to-output at a 5 fF
 load). They hold no derates or uncertainty, so the chip adds its own.
+Each model was written in a session of its own corner, from the func
+constraints without ``set_driving_cell``, so the FF model carries FF
+clock-to-output figures and no arc counts a driver's delay.
+
+Hold inside the block is thin: +4.9 ps at FF on a scan hop of the fold
+unit, in every mode (run r16 sign-off). Timed flat in the chip, with its
+clock arriving through the chip's tree and the chip's derates, the block's
+inner hold can read a few ps worse than the block's own sign-off. Time the
+block flat at FF (``heron_orx.v`` with ``heron_orx.spef``) at least once
+before tape-out, not only against the Liberty model.
 
 .. list-table::
    :header-rows: 1
@@ -239,37 +249,37 @@ load). They hold no derates or uncertainty, so the chip adds its own.
      - Hold, SS / FF
      - Clock to output, SS / FF
    * - ``tx_data``, ``tx_trigger``
-     - 28.8 / -27.2 ps
-     - 104.5 / 90.2 ps
+     - 30.8 / -24.7 ps
+     - 104.9 / 86.2 ps
      -
    * - ``orx_data``
-     - 13.6 / -43.3 ps
-     - 97.5 / 94.7 ps
+     - 13.3 / -39.5 ps
+     - 93.6 / 89.1 ps
      -
    * - ``m_axis_tready``
-     - 94.3 / 7.9 ps
-     - 183.1 / 136.8 ps
+     - 99.8 / 11.0 ps
+     - 181.0 / 135.5 ps
      -
    * - AXI4-Lite inputs
-     - 431.5 / 190.7 ps
-     - 110.1 / 82.9 ps
+     - 415.7 / 193.9 ps
+     - 112.3 / 84.5 ps
      -
    * - ``occ_*_pulses``
-     - 28.0 / -1.1 ps
-     - 206.4 / 112.3 ps
+     - 46.5 / 6.2 ps
+     - 201.0 / 110.1 ps
      -
    * - stream outputs
      -
      -
-     - 405.1 to 505.9 / 250.8 to 294.6 ps
+     - 408.4 to 506.9 / 253.1 to 294.7 ps
    * - AXI4-Lite outputs, ``irq``
      -
      -
-     - 370.6 to 459.2 / 210.7 to 248.1 ps
+     - 370.9 to 451.4 / 213.2 to 245.7 ps
    * - ``scan_out``
      -
      -
-     - 461.9 to 573.8 / 286.1 to 361.7 ps
+     - 459.7 to 568.7 / 283.1 to 357.5 ps
 
 Every AXI4-Lite output and ``irq`` comes straight from a register. In shift
 and capture the same budgets hold against whichever clock drives the port
@@ -386,11 +396,12 @@ while the muxes switch, so no truncated pulse reaches a tree in either
 direction.
 
 Keep to that full cycle. ``scan_en`` reaches the tx root's synchronizer
-through its buffer tree about 0.97 ns late at SS, and the OCC simulation on
-the layout of run r15 (``tests/occ/layout.sh``) lost the first shift pulse
-after capture at the tx leaf when ``scan_en`` rose exactly three tx periods
-(3.05 ns) ahead of it. About 3.2 ns is needed there. Every pulse count and
-width passed at SS and FF.
+through its buffer tree about 0.97 ns late at SS (run r15), and the OCC
+simulation on the layouts of runs r15 and r16 (``tests/occ/layout.sh``) lost
+the first shift pulse after capture at the tx leaf when ``scan_en`` rose
+exactly three tx periods (3.05 ns) ahead of it, in 5 and 1 of 865 windows.
+About 3.2 ns is needed there. Every pulse count and width passed at SS and
+FF.
 
 Supply
 ------
@@ -399,7 +410,7 @@ The block has one supply domain, ``VDD`` and ``VSS``, with no power switches.
 Its pins are the M7 straps of its grid. They run north to south over the full
 core height, 0.544 um wide, with a ``VSS`` and ``VDD`` pair every 21.6 um and
 ``VDD`` 1.088 um east of ``VSS``. The first ``VSS`` strap is centred 2.0 um
-in from the west core edge. The abstract of run r15 has 13 straps of each
+in from the west core edge. The abstract of run r16 has 13 straps of each
 net. The chip grid should connect to every strap from M8.
 
 The static drop inside the block, from the M7 pins to the cells, is held to
@@ -411,12 +422,13 @@ Power
 -----
 
 Power at TT over the bench's workload is 115.3 mW for the whole block
-(run r14 sign-off, macros included). The standard cells in an idle window,
-with core and tx gated and orx, cfg and the converters' clocks running,
-take 3.6% of what they take in a fit pass (1.268 against 34.991 mW, run
-r15, limit 15%). The static drop inside the block at the workload's power is
-1.68% of the supply on ``VDD`` and 1.76% on ``VSS`` (run r14 sign-off), so
-the chip grid down to the M7 straps has the rest of the 3%.
+(run r16 sign-off, 85.6 mW of it in the macros). The standard cells in an
+idle window, with core and tx gated and orx, cfg and the converters' clocks
+running, take 3.6% of what they take in a fit pass (1.269 against
+35.001 mW, run r16, limit 15%). The static drop inside the block at the
+workload's power is 1.68% of the supply on ``VDD`` and 1.76% on ``VSS``
+(run r16 sign-off, both at observation bank 6), so the chip grid down to
+the M7 straps has the rest of the 3%.
 
 Estimates and what was not run
 ------------------------------

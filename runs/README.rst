@@ -166,10 +166,19 @@ sign-off command on the extracted layout.
      - ``r15_hold_classes.rst``
    * - r16
      - RTL of ``9fd7814``, flow of ``5449e30``
-     - ``make signoff`` from a clean clone: earlier SRAM feeds, ECO in ps with setup swaps in every mode, slew stage; release sign-off started
+     - ``make signoff`` from a clean clone: earlier SRAM feeds, ECO in ps with setup swaps in every mode, slew stage; sign-off with ``--record`` and then ``--release`` (Release 1.0)
      - 72,592
      - 53.83% (start), 55.00% (final)
-     - +10.0 (flow's extraction, SS)
+     - +9.95 (sign-off, SS, func and capture)
      - 0
-     - +4.9 (flow's extraction, every mode); 1,726 func hold buffers
+     - +4.93 at FF, +10.9 at SS (sign-off, every mode); 1,726 func hold buffers
+     - ``r16_release.rst``
+   * - r17
+     - RTL of ``9fd7814``, flow of ``5449e30`` (clone of ``ecf6a4b``)
+     - clean rebuild at 8 threads: the same reports as r16 at every stage to global route and its repair; stopped in detailed route by the out-of-memory killer (29.7 GB) while r16's sign-off ran beside it
+     - 68,166 (synthesis)
+     - 53.83% (start)
+     - as r16 at global route
+     -
+     -
      - ``r16_release.rst``
