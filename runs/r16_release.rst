@@ -177,8 +177,11 @@ record and a rebuild):
    PASS: capture setup WNS   9.951  source  9.951
 
 Each Liberty model was written in a session of its own corner, from
-constraints without ``set_driving_cell``. ``make check_views_damaged`` was
-not run on these views; it ran on r15's.
+constraints without ``set_driving_cell``. ``make check_views_damaged`` on
+these views (8 s) rejected each damaged copy: an abstract without the pin
+``cfg_clk``, one with ``irq`` turned into an input, an empty TT model, and a
+TT model with an area line cut short (``check_views rejected every damaged
+view``).
 
 OCC on the layout
 -----------------

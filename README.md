@@ -61,7 +61,7 @@ What is open:
 
 - The OCC simulation on the layout ends in OCC LAYOUT FAIL: `scan_en` reaches the tx root's synchronizer through the scan enable tree 0.97 ns after the port at SS (r15's SDF), so the specification's minimum of three functional periods between raising `scan_en` and the next shift edge is about 0.12 ns short (3.17 against 3.05 ns in r15; 1 window of 865 missed in r16, 5 in r15). The integration notes ask the tester for a full cycle. Either the rule or the `scan_en` path to the two root synchronizers needs a change.
 - At a release only the main bench counts, and the mutant that holds the core gate request at 1 survives it. A main-bench check of the idle gates caught it, but the sign-off's design check refuses a bench that reaches inside the design, so the check is not in the bench (`tb/README.rst`).
-- The Liberty models of `make views` carry no derates or clock uncertainty and have scalar arcs. `make check_views_damaged` ran on r15's views, not on r16's.
+- The Liberty models of `make views` carry no derates or clock uncertainty and have scalar arcs.
 - There is no test protocol file for pattern generation.
 - The worst signal slew is on the 0.32 ns limit at SS (0 pins over), and hold at FF is +4.9 ps; a chip that times the block flat may read a few ps less hold inside it, so the margin is thin.
 - The flow's port-skew lines and the sign-off's do not agree to the ps: on the same SPEF the flow's arrivals are about 8% later and its register sets smaller (`runs/r16_release.rst`). Both pass with room.
