@@ -309,6 +309,31 @@ core, 32 tx, 32 orx and 38 cfg port registers, the sign-off 71, 35, 32 and
 89. Among the sign-off's are the core OCC pulse-count flops, 12 ps above
 its mean, which set its core figure of 12.1 ps at SS.
 
+Idle power on the final build
+-----------------------------
+
+``tests/power/run.sh`` on r16's final netlist and SPEF, part of ``make
+own_checks`` (the method and windows are those of ``r15_idle_power.rst``):
+the idle window from 6,079.7 ns for 1 us after configuration, with no edge
+through either root gate (core and tx gated, orx, cfg and the converters'
+clocks running), and the full-load window from 14,590.3 ns for 1 us inside a
+fit pass (1,127 core gate edges). TT corner, standard cells:
+
+.. code-block:: text
+
+   window  group            internal mW  switching mW  leakage mW   total mW
+   idle    Sequential            0.6290        0.0017      0.0247     0.6554
+   idle    Combinational         0.0238        0.0288      0.1011     0.1537
+   idle    Clock                 0.2083        0.2204      0.0315     0.4602
+   idle    standard cells        0.8611        0.2508      0.1573     1.2692
+   full    Sequential           11.4937        1.8221      0.0225    13.3383
+   full    Combinational         6.6570        8.0970      0.0879    14.8419
+   full    Clock                 3.2409        3.5621      0.0180     6.8211
+   full    standard cells       21.3916       13.4812      0.1284    35.0013
+   standard cells, idle 1.269 mW, full load 35.001 mW
+   ratio 3.6%, limit 15%
+   POWER PASS
+
 Rebuild r17
 -----------
 
