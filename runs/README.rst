@@ -175,10 +175,10 @@ sign-off command on the extracted layout.
      - ``r16_release.rst``
    * - r17
      - RTL of ``9fd7814``, flow of ``5449e30`` (clone of ``ecf6a4b``)
-     - clean rebuild at 8 threads: the same reports as r16 at every stage to global route and its repair; stopped in detailed route by the out-of-memory killer (29.7 GB) while r16's sign-off ran beside it
+     - clean rebuild at 8 threads: the same reports as r16 at every stage; routed and ECO databases the same bytes as r16's (after one detailed route killed by the out-of-memory killer beside r16's sign-off); slew stage and finish not run
      - 68,166 (synthesis)
      - 53.83% (start)
-     - as r16 at global route
-     -
-     -
+     - +10.3 after the ECO (flow's extraction), as r16
+     - 0
+     - +4.9, as r16
      - ``r16_release.rst``

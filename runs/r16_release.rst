@@ -345,7 +345,22 @@ repair) were byte for byte those of r16, and so were its synthesis,
 floorplan, placement and hold stamps. Its tree stamp differs from the one
 in r16's build folder, though no tree input changed after ``c650907`` and
 the tree reports are equal; the cause was not looked for. Detailed routing
-reached 8,627 violations at 60% of its first pass, as r16 did, and was then
-killed by the kernel's out-of-memory killer at 29.7 GB resident, while the
-sign-off's timing and routing checks held about 18 GB. Detailed routing
-and a sign-off cannot share this 47 GB machine.
+reached 8,627 violations at 60% of its first optimization pass, as r16 did,
+and was then killed by the kernel's out-of-memory killer at 29.7 GB
+resident, while the sign-off's timing and routing checks held about 18 GB.
+Detailed routing and a sign-off cannot share this 47 GB machine.
+
+After the release sign-off the same clone (fast-forwarded to ``990dc9d``,
+documents only) ran ``make THREADS=8 build/heron_orx/5_eco.odb`` alone,
+from the route stage (route 4,379 s, ECO 601 s). Its route and ECO reports
+and its swap list equal r16's, and the databases are the same bytes:
+
+.. code-block:: text
+
+   6da108d149e82a56900bc57fd5c6e35e  run16 5_route.odb
+   6da108d149e82a56900bc57fd5c6e35e  run17 5_route.odb
+   6063eac108b952fd1135990ac8c45274  run16 5_eco.odb
+   6063eac108b952fd1135990ac8c45274  run17 5_eco.odb
+
+The slew stage (about an hour) and the finish were not run in r17, so the
+rebuild stops one stage short of r16's final database.

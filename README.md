@@ -14,7 +14,7 @@ The RTL is frozen at its state since commit `9fd7814`. A later change to `rtl/` 
 
 Run r16 (`runs/r16_release.rst`) is `make signoff` in a clean clone, with the flow of commit `5449e30`: the SRAM feeds of the tap table and transmit banks 6 and 7 aimed 40 ps ahead (func hold buffers 2,063 to 1,726), an ECO that takes its slack bounds in ps and swaps Vt for slew, setup and hold in every mode, and a slew stage that buffers the nets a Vt swap cannot mend. The clone took commit `3368964` before its ECO stage and `5449e30` before its slew stage, so every stage ran with the flow files of the final commit. On its final database `signoff run signoff/heron_orx.toml --record` ended in SIGNOFF PASS (28 checks passed, 1 h 48 min at -j 7) and wrote `runs/signoff.csv`, and `signoff run --release`, which compares the run with that record, then ended in SIGNOFF PASS (29 checks passed, record included, 1 h 41 min at -j 12). The sign-off half of r16's own `make signoff` had been stopped by the end of a session before its timing checks reported, so both runs were started by hand on the build that `make signoff` made. `make views` built all 13 views from the same database, and the project's own checks pass on it.
 
-A rebuild of commit `ecf6a4b` in another clean clone (run r17, 8 threads) gave the same reports as r16 at every stage up to global route and its repair. Its detailed route was stopped by the kernel's out-of-memory killer at 29.7 GB, while the r16 sign-off ran beside it, so r17 has no final database.
+A rebuild in another clean clone (run r17, commit `ecf6a4b`, 8 threads) made the same reports as r16 at every stage, and its routed and ECO databases are the same bytes as r16's. Its slew stage and finish were not run in this session.
 
 The figures below come from run r16's sign-off (`runs/r16_release.rst`) unless the row says otherwise. Every timing figure rests on the SRAM macros' typical-only Liberty and is an estimate, and so are power and IR drop.
 
@@ -67,7 +67,7 @@ What is open:
 - The flow's port-skew lines and the sign-off's do not agree to the ps: on the same SPEF the flow's arrivals are about 8% later and its register sets smaller (`runs/r16_release.rst`). Both pass with room.
 - 830 func hold buffers serve scan SI hops between leaf clusters and 700 serve cfg registers into core, most of them the tap table's write data (run r16's record names the causes).
 - The slew stage's router sweeps the whole die each pass, so the stage takes about an hour for one buffer.
-- A clean rebuild needs about 30 GB in detailed route; with the sign-off beside it the machine ran out of memory (run r17).
+- A clean rebuild needs about 30 GB in detailed route; with the sign-off beside it the machine ran out of memory once (run r17).
 
 ## Layout of the repository
 
