@@ -12,9 +12,9 @@ The RTL is frozen at its state since commit `9fd7814`. A later change to `rtl/` 
 
 **Release 1.0** is the layout of run r16 (flow of commit `5449e30`). The tag `v1.0` marks the commit that brought this README.
 
-Run r16 (`runs/r16_release.rst`) is `make signoff` in a clean clone, with the flow of commit `5449e30`: the SRAM feeds of the tap table and transmit banks 6 and 7 aimed 40 ps ahead (func hold buffers 2,063 to 1,726), an ECO that takes its slack bounds in ps and swaps Vt for slew, setup and hold in every mode, and a slew stage that buffers the nets a Vt swap cannot mend. The clone took commit `3368964` before its ECO stage and `5449e30` before its slew stage, so every stage ran with the flow files of the final commit. On its final database `signoff run signoff/heron_orx.toml --record` ended in SIGNOFF PASS (28 checks passed, 1 h 48 min at -j 7) and wrote `runs/signoff.csv`, and `signoff run --release`, which compares the run with that record, then ended in SIGNOFF PASS (29 checks passed, record included, 1 h 41 min at -j 12). The sign-off half of r16's own `make signoff` had been stopped by the end of a session before its timing checks reported, so both runs were started by hand on the build that `make signoff` made. `make views` built all 13 views from the same database, and the project's own checks pass on it.
+Run r16 (`runs/r16_release.rst`) is `make signoff` in a clean clone, with the flow of commit `5449e30`: the SRAM feeds of the tap table and transmit banks 6 and 7 aimed 40 ps ahead (func hold buffers 2,063 to 1,726), an ECO that takes its slack bounds in ps and swaps Vt for slew, setup and hold in every mode, and a slew stage that buffers the nets a Vt swap cannot mend. The clone took commit `3368964` before its ECO stage and `5449e30` before its slew stage, so every stage ran with the flow files of the final commit. On its final database `signoff run signoff/heron_orx.toml --record` ended in SIGNOFF PASS (28 checks passed, 1 h 48 min at -j 7) and wrote `runs/signoff.csv`, and `signoff run --release`, which compares the run with that record, then ended in SIGNOFF PASS (29 checks passed, record included, 1 h 41 min at -j 12). The sign-off half of r16's own `make signoff` had been stopped by the end of a session before its timing checks reported, so both runs were started on their own on the build that `make signoff` made. `make views` built all 13 views from the same database, and the project's own checks pass on it.
 
-A rebuild in another clean clone (run r17, commit `ecf6a4b`, 8 threads) made the same reports as r16 at every stage, and its routed and ECO databases are the same bytes as r16's. Its slew stage and finish were not run in this session.
+A rebuild in another clean clone (run r17, commit `ecf6a4b`, 8 threads) made the same reports as r16 at every stage that it ran, synthesis to ECO, and its routed and ECO databases are the same bytes as r16's. Its slew stage and finish were not run.
 
 The figures below come from run r16's sign-off (`runs/r16_release.rst`) unless the row says otherwise. Every timing figure rests on the SRAM macros' typical-only Liberty and is an estimate, and so are power and IR drop.
 
