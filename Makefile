@@ -59,16 +59,17 @@ FLOW_LIB := flow/settings.tcl flow/lib.tcl
 # rewritten only then, so file dates alone never trigger a rerun. Each stamp
 # waits for the stage before it, or make -j would sum an old database.
 define stamp
-@mkdir -p $(BUILD)/stamps $(BUILD)/reports $(BUILD)/logs
+@mkdir -p $(BUILD)/stamps $(BUILD)/reports $(BUILD)/logs $(@D)
 @{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Run one tool, keep its log, and show the log's end when it fails.
+# Run one tool, keep its log, and show the log's end when it fails. The
+# third argument names another build folder.
 define run
 @start=$$(date +%s); \
-  $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
-  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/runtime_$(1).txt
+  $(2) > $(or $(3),$(BUILD))/logs/$(1).log 2>&1 || { tail -40 $(or $(3),$(BUILD))/logs/$(1).log; echo "$(1) failed, see $(or $(3),$(BUILD))/logs/$(1).log"; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(BUILD))/reports/runtime_$(1).txt
 endef
 
 .PHONY: all synth floorplan grid place cts_trial cts route eco finish gds reports picture final_picture check check_damaged hold_classes worst_paths port_skew_spef clock_area check_clock_damaged own_checks views check_views_damaged signoff ci clean FORCE
@@ -336,15 +337,84 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(D
 check_views_damaged: $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_SOURCES)
 	@scripts/check_views_damaged.sh $(VIEWS) $(BUILD)/views_damaged $(DESIGN) "$(VIEW_CORNERS)" "$(MODES)"
 
-# Everything from a clean checkout to GDS, the sign-off command, then the
-# project's own checks. Both halves run even when the first fails.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS ?=
-signoff: $(BUILD)/6_final.gds
+# ECO 1 on the routed database of release 1.0: scan_en taken to the core and
+# tx root synchronizers from its port. The release's own stages stay as they
+# are, and the ECO writes its database, netlist, SPEF and GDS to ECO1_BUILD.
+ECO1_BUILD ?= build/$(DESIGN)_eco1
+ECO1_TOML  ?= signoff/$(DESIGN)_eco1.toml
+ECO1_FILES := eco/scan_en.tcl eco/route_nets.py eco/splice_nets.py
+# The router's result depends on its thread count, so the ECO keeps its own.
+ECO1_THREADS := 4
+
+.PHONY: eco1 eco1_checks eco1_release_fails scan_en_arrival
+eco1: $(ECO1_BUILD)/6_final.gds
+
+$(ECO1_BUILD)/stamps/eco1: $(BUILD)/6_final.odb FORCE
+	@mkdir -p $(ECO1_BUILD)/reports $(ECO1_BUILD)/logs
+	$(call stamp,$(BUILD)/6_final.odb $(ECO1_FILES) flow/gds.py $(FLOW_LIB) $(SDC_ALL),$(ECO1_THREADS))
+
+$(ECO1_BUILD)/6_final.odb: $(ECO1_BUILD)/stamps/eco1
+	$(call run,eco1_patch,ECO_PHASE=patch ECO_START=$(BUILD)/6_final.odb OUT_DIR=$(ECO1_BUILD) $(OPENROAD) -exit -no_init eco/scan_en.tcl,$(ECO1_BUILD))
+	@cat $(ECO1_BUILD)/reports/eco_patch.txt
+	$(call run,eco1_route,ECO_DEF=$(ECO1_BUILD)/eco_patched.def ECO_NETS=$(ECO1_BUILD)/eco_nets.txt \
+	  ECO_ROUTED_DEF=$(ECO1_BUILD)/eco_routed.def ECO_REPORT=$(ECO1_BUILD)/reports/eco_route_drc.rpt \
+	  ECO_LAYERS=M2-M7 ECO_LAYER_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15" \
+	  THREADS=$(ECO1_THREADS) $(OPENROAD) -python -exit -threads $(ECO1_THREADS) eco/route_nets.py,$(ECO1_BUILD))
+	@grep -E "^(held|routed) nets" $(ECO1_BUILD)/logs/eco1_route.log
+	@python3 eco/splice_nets.py $(ECO1_BUILD)/eco_patched.def $(ECO1_BUILD)/eco_routed.def $(ECO1_BUILD)/eco_nets.txt $(ECO1_BUILD)/eco_spliced.def
+	$(call run,eco1_finish,ECO_PHASE=finish OUT_DIR=$(ECO1_BUILD) $(OPENROAD) -exit -no_init -threads $(ECO1_THREADS) eco/scan_en.tcl,$(ECO1_BUILD))
+	@cat $(ECO1_BUILD)/reports/finish.txt
+
+$(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/6_final.odb flow/gds.py
+	$(call run,eco1_gds,OUT_DIR=$(ECO1_BUILD) $${PYTHON_EXE:-python3} flow/gds.py,$(ECO1_BUILD))
+
+# Arrival of scan_en at both se_meta D pins at SS against its bound. The
+# release layout must fail it, and the OCC simulation on the layout too.
+ARRIVAL_DB   ?= $(ECO1_BUILD)/6_final.odb
+ARRIVAL_SPEF ?= $(ECO1_BUILD)/6_final.spef
+scan_en_arrival:
+	@mkdir -p $(ECO1_BUILD)/logs
+	@ARRIVAL_DB=$(ARRIVAL_DB) ARRIVAL_SPEF=$(ARRIVAL_SPEF) $(OPENROAD) -exit -no_init scripts/scan_en_arrival.tcl \
+	  > $(ECO1_BUILD)/logs/scan_en_arrival.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(ECO1_BUILD)/logs/scan_en_arrival.log || tail -20 $(ECO1_BUILD)/logs/scan_en_arrival.log; exit $$status
+
+eco1_release_fails: $(BUILD)/6_final.odb
 	@status=0; \
-	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  if $(MAKE) --no-print-directory scan_en_arrival ARRIVAL_DB=$(BUILD)/6_final.odb ARRIVAL_SPEF=$(BUILD)/6_final.spef; then \
+	    echo "FAIL: the release layout passed the scan_en arrival check"; status=1; fi; \
+	  if OCC_BUILD=$(ECO1_BUILD)/occ_release tests/occ/layout.sh $(BUILD)/6_final.v $(BUILD)/6_final.spef > $(ECO1_BUILD)/logs/occ_release.log 2>&1; then \
+	    echo "FAIL: the release layout passed the OCC layout run"; status=1; fi; \
+	  grep -E "^FAIL|^OCC LAYOUT" $(ECO1_BUILD)/logs/occ_release.log | head -8; \
+	  exit $$status
+
+# The project's own checks on the ECO's layout
+eco1_checks: $(ECO1_BUILD)/6_final.odb
+	@status=0; \
+	  $(MAKE) --no-print-directory scan_en_arrival || status=1; \
+	  OCC_BUILD=$(ECO1_BUILD)/occ tests/occ/layout.sh $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/6_final.spef > $(ECO1_BUILD)/logs/occ_layout.log 2>&1 || status=1; \
+	  grep -E "^(SS|FF|FAIL|OCC LAYOUT)" $(ECO1_BUILD)/logs/occ_layout.log; \
+	  CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb scripts/run_checks.sh $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final.spef || status=1; \
+	  RESET_BUILD=$(ECO1_BUILD)/reset_netlist tests/reset/run.sh $(ECO1_BUILD)/6_final.v || status=1; \
+	  SCAN_BUILD=$(ECO1_BUILD)/scan tests/scan/run.sh $(ECO1_BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt || status=1; \
+	  POWER_BUILD=$(ECO1_BUILD)/power tests/power/run.sh $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/6_final.spef || status=1; \
+	  exit $$status
+
+# Everything from a clean checkout to GDS, release 1.0 and its ECO, then the
+# sign-off command on both and the project's own checks, side by side.
+# Every part runs even when another fails. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+signoff: $(BUILD)/6_final.gds $(ECO1_BUILD)/6_final.gds
+	@status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
+	  $(SIGNOFF) run $(ECO1_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(ECO1_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory own_checks || status=1; \
+	  $(MAKE) --no-print-directory eco1_checks || status=1; \
+	  $(MAKE) --no-print-directory eco1_release_fails || status=1; \
+	  wait $$release || status=1; \
+	  wait $$eco || status=1; \
+	  cat $(BUILD)/logs/signoff.log $(ECO1_BUILD)/logs/signoff.log; \
 	  exit $$status
 
 # The bench runs beside the flow, and its log is shown at the end.
