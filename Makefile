@@ -368,23 +368,33 @@ $(ECO1_BUILD)/6_final.odb: $(ECO1_BUILD)/stamps/eco1
 $(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/6_final.odb flow/gds.py
 	$(call run,eco1_gds,OUT_DIR=$(ECO1_BUILD) $${PYTHON_EXE:-python3} flow/gds.py,$(ECO1_BUILD))
 
+# Picture of the ECO's nets on the die, for the README
+.PHONY: eco1_picture
+eco1_picture: $(ECO1_BUILD)/6_final.odb
+	@$${PYTHON_EXE:-python3} scripts/eco_picture.py $(ECO1_BUILD)/6_final.def $(ECO1_BUILD)/eco_nets.txt \
+	  $(ECO1_BUILD)/reports/eco1_nets.png --mark eco1_se_buffer_core,eco1_se_buffer_tx,u_core_root.se_meta,u_tx_root.se_meta
+
 # Arrival of scan_en at both se_meta D pins at SS against its bound. The
 # release layout must fail it, and the OCC simulation on the layout too.
 ARRIVAL_DB   ?= $(ECO1_BUILD)/6_final.odb
 ARRIVAL_SPEF ?= $(ECO1_BUILD)/6_final.spef
+ARRIVAL_LOG  ?= $(ECO1_BUILD)/logs/scan_en_arrival.log
 scan_en_arrival:
 	@mkdir -p $(ECO1_BUILD)/logs
-	@ARRIVAL_DB=$(ARRIVAL_DB) ARRIVAL_SPEF=$(ARRIVAL_SPEF) $(OPENROAD) -exit -no_init scripts/scan_en_arrival.tcl \
-	  > $(ECO1_BUILD)/logs/scan_en_arrival.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL)" $(ECO1_BUILD)/logs/scan_en_arrival.log || tail -20 $(ECO1_BUILD)/logs/scan_en_arrival.log; exit $$status
+	@status=0; \
+	  ARRIVAL_DB=$(ARRIVAL_DB) ARRIVAL_SPEF=$(ARRIVAL_SPEF) $(OPENROAD) -exit -no_init scripts/scan_en_arrival.tcl \
+	  > $(ARRIVAL_LOG) 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(ARRIVAL_LOG) || tail -20 $(ARRIVAL_LOG); \
+	  exit $$status
 
 eco1_release_fails: $(BUILD)/6_final.odb
 	@status=0; \
-	  if $(MAKE) --no-print-directory scan_en_arrival ARRIVAL_DB=$(BUILD)/6_final.odb ARRIVAL_SPEF=$(BUILD)/6_final.spef; then \
+	  if $(MAKE) --no-print-directory scan_en_arrival ARRIVAL_DB=$(BUILD)/6_final.odb ARRIVAL_SPEF=$(BUILD)/6_final.spef \
+	    ARRIVAL_LOG=$(ECO1_BUILD)/logs/scan_en_arrival_release.log; then \
 	    echo "FAIL: the release layout passed the scan_en arrival check"; status=1; fi; \
 	  if OCC_BUILD=$(ECO1_BUILD)/occ_release tests/occ/layout.sh $(BUILD)/6_final.v $(BUILD)/6_final.spef > $(ECO1_BUILD)/logs/occ_release.log 2>&1; then \
 	    echo "FAIL: the release layout passed the OCC layout run"; status=1; fi; \
-	  grep -E "^FAIL|^OCC LAYOUT" $(ECO1_BUILD)/logs/occ_release.log | head -8; \
+	  grep -E "^FAIL|^OCC LAYOUT" $(ECO1_BUILD)/logs/occ_release.log | head -8 || true; \
 	  exit $$status
 
 # The project's own checks on the ECO's layout
@@ -392,7 +402,7 @@ eco1_checks: $(ECO1_BUILD)/6_final.odb
 	@status=0; \
 	  $(MAKE) --no-print-directory scan_en_arrival || status=1; \
 	  OCC_BUILD=$(ECO1_BUILD)/occ tests/occ/layout.sh $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/6_final.spef > $(ECO1_BUILD)/logs/occ_layout.log 2>&1 || status=1; \
-	  grep -E "^(SS|FF|FAIL|OCC LAYOUT)" $(ECO1_BUILD)/logs/occ_layout.log; \
+	  grep -E "^(SS|FF|FAIL|OCC LAYOUT)" $(ECO1_BUILD)/logs/occ_layout.log || true; \
 	  CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb scripts/run_checks.sh $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final.spef || status=1; \
 	  RESET_BUILD=$(ECO1_BUILD)/reset_netlist tests/reset/run.sh $(ECO1_BUILD)/6_final.v || status=1; \
 	  SCAN_BUILD=$(ECO1_BUILD)/scan tests/scan/run.sh $(ECO1_BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt || status=1; \
@@ -402,13 +412,15 @@ eco1_checks: $(ECO1_BUILD)/6_final.odb
 # Everything from a clean checkout to GDS, release 1.0 and its ECO, then the
 # sign-off command on both and the project's own checks, side by side.
 # Every part runs even when another fails. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 6
+# run's figures to runs/signoff.csv. ECO1_SIGNOFF_ARGS sets the ECO's run
+# apart, so that one run can record while the other compares.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 signoff: $(BUILD)/6_final.gds $(ECO1_BUILD)/6_final.gds
 	@status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
-	  $(SIGNOFF) run $(ECO1_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(ECO1_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
+	  $(SIGNOFF) run $(ECO1_TOML) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_ARGS) > $(ECO1_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory own_checks || status=1; \
 	  $(MAKE) --no-print-directory eco1_checks || status=1; \
 	  $(MAKE) --no-print-directory eco1_release_fails || status=1; \

@@ -84,6 +84,7 @@ if {$phase eq "patch"} {
     }
     filler_placement -prefix ECO1_FILLER_ $fillers
     set renamed 0
+    set new_fill 0
     foreach inst [$block getInsts] {
         if {![string match ECO1_FILLER_* [$inst getName]]} {
             continue
@@ -93,6 +94,8 @@ if {$phase eq "patch"} {
             $inst rename [dict get $fill $key]
             dict unset fill $key
             incr renamed
+        } else {
+            incr new_fill
         }
     }
     global_connect
@@ -102,7 +105,7 @@ if {$phase eq "patch"} {
         lassign [$buffer getLocation] x y
         lappend lines [format "%s at (%.3f, %.3f) um" [$buffer getName] [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
-    lappend lines "fill cells in the window: $renamed back in place, [dict size $fill] taken out"
+    lappend lines "fill cells within 4 um of the pin: $renamed back in place, [dict size $fill] taken out, $new_fill new"
 
     # The touched nets lose their wiring
     set names {}
