@@ -217,3 +217,19 @@ requirement was eased. Bench runs are named by their plusargs
        hold time the view gives as a typical-only estimate.
      - ``make hold_classes`` in run r15, and the trial of the delayed
        branch, both in run r15's record
+   * - R22
+     - Release 1.0 took ``scan_en`` to the ``se_meta`` flops of the core and
+       tx roots through the scan enable tree, 778 ps (core) and 1,049 ps
+       (tx) after the pin at SS. With ``scan_en`` raised exactly three tx
+       periods ahead of the first shift edge, the tx gate's test enable
+       settled 13.7 ps before that edge against a setup of 51.6 ps, and
+       the OCC simulation on the layout lost the first shift pulse at the
+       tx leaf in 1 of 865 windows (5 in run r15).
+     - high
+     - The specification now bounds the arrival at ``se_meta`` (560 ps
+       core, 810 ps tx at SS). ECO 1 gives each ``se_meta`` a buffer of its
+       own beside the ``scan_en`` pin, which reads 137.5 and 191.6 ps. The
+       tester rule stays at three functional periods.
+     - ``make scan_en_arrival`` (fails on the release 1.0 layout, passes on
+       ECO 1), ``tests/occ/layout.sh`` on both layouts (1.0 fails, ECO 1
+       passes), run r18

@@ -395,13 +395,15 @@ at least one full cycle and leaving at least one full cycle between every
 while the muxes switch, so no truncated pulse reaches a tree in either
 direction.
 
-Keep to that full cycle. ``scan_en`` reaches the tx root's synchronizer
-through its buffer tree about 0.97 ns late at SS (run r15), and the OCC
-simulation on the layouts of runs r15 and r16 (``tests/occ/layout.sh``) lost
-the first shift pulse after capture at the tx leaf when ``scan_en`` rose
-exactly three tx periods (3.05 ns) ahead of it, in 5 and 1 of 865 windows.
-About 3.2 ns is needed there. Every pulse count and width passed at SS and
-FF.
+In release 1.1 each root synchronizer takes ``scan_en`` from a buffer of
+its own beside the pin, 138 ps (core) and 192 ps (tx) after the pin at SS,
+against bounds of 560 and 810 ps that the specification's Clock root section
+derives from these rules. Release 1.0 took it through the scan enable tree
+(0.78 and 1.05 ns), so its first shift pulse after a capture could miss the
+tx tree when ``scan_en`` rose exactly three tx periods ahead. The OCC
+simulation on the release 1.1 layout (``tests/occ/layout.sh``) passes at SS
+and FF with every ``scan_en`` edge at that limit, so the three-period rules
+above hold as written.
 
 Supply
 ------

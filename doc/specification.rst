@@ -464,6 +464,73 @@ between corners, so at FF the group is about 28 ps (core) and 22 ps (tx)
 ahead of that mean (run r15). Without them,
 run r10 clocked them 242 ps (core) and 170 ps (tx) ahead of that mean.
 
+The three periods also bound how late ``scan_en`` may reach ``se_meta``.
+Take the return to shift, with ``scan_en`` rising at the pin at time 0 and
+the first ``shift_clk`` edge leaving the pin three periods (3T) later. A
+change that reaches ``se_meta`` just after a raw clock edge is taken one
+period later, and ``se_sync`` follows one period after that, so the gate's
+test enable rises at the arrival at ``se_meta``, plus its setup, plus 2T,
+plus the delay from ``se_sync`` to the gate's SE pin. It must settle one
+gate setup time before the ``shift_clk`` edge reaches the gate, which is 3T
+plus the ``shift_clk`` insertion to the gate. The latest arrival at
+``se_meta`` is therefore
+
+.. code-block:: text
+
+   T - jitter - se_meta setup - (se_sync to gate SE) - gate setup + (shift_clk to gate clock)
+
+A falling ``scan_en`` shuts the gate as soon as ``se_meta`` falls, one
+period earlier, so the rising edge is the one that binds. We take T as the
+domain's own period, which for core is shorter than the tx period that
+the tester's rule is counted in, and the jitter as the clock's setup
+uncertainty. The delays are those of run r16 at SS from STA, late (5% OCV
+up) on the data path and early (5% down) on ``shift_clk``. The setup of
+``se_meta`` is taken as 40 ps, which covers every input slew up to the
+0.32 ns limit (the view gives at most 36 ps there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term at SS (ps)
+     - core
+     - tx
+   * - period T
+     - 888.9
+     - 1,017.3
+   * - setup uncertainty
+     - 26.7
+     - 30.5
+   * - ``se_meta`` setup
+     - 40.0
+     - 40.0
+   * - ``se_sync`` clock pin to the gate's SE pin
+     - 315.9
+     - 213.6
+   * - gate setup
+     - 44.4
+     - 52.7
+   * - ``shift_clk`` pin to the gate's clock pin
+     - 99.9
+     - 130.9
+   * - latest arrival at ``se_meta``
+     - 561.8
+     - 811.4
+   * - bound, from the ``scan_en`` pin
+     - 560
+     - 810
+
+At FF the same terms give 716 ps (core) and 907 ps (tx), so SS binds.
+In release 1.0, ``scan_en`` reached both ``se_meta`` flops through the scan
+enable tree, a string of repair buffers across the die (17 to core and 22
+to tx), at 778 ps and 1,049 ps at SS, which broke both bounds. ECO 1
+(release 1.1) gives each ``se_meta`` a buffer of its own (BUFx6f) beside the
+``scan_en`` pin, fed from the port net ahead of the tree, and the arrival is
+then 137.5 ps (core) and 191.6 ps (tx). The pin alone could not drive the
+wire: with both D pins on the port net, they saw 0.49 and 0.54 ns of slew.
+``make scan_en_arrival`` (``scripts/scan_en_arrival.tcl``) measures the
+arrival on a layout's SPEF with the sign-off's derates and port drive, and
+fails over the bound.
+
 Idle gate requests:
 
 * core: the sequencer's busy level OR the cfg request levels (start pending,
@@ -1165,8 +1232,8 @@ The OCC programs get half a period of the raw clock that loads them. They
 are static through a pattern, so the budget only keeps those paths short.
 ``test_mode`` and ``scan_en`` are held constant within each mode and have no
 budget. ``scan_en`` reaches the core and tx roots through their
-synchronizers, and the tester rules that follow from them are in the
-integration notes.
+synchronizers, whose latest arrival is bounded in the Clock root section,
+and the tester rules that follow from them are in the integration notes.
 
 Power
 -----
