@@ -421,12 +421,14 @@ signoff: $(BUILD)/6_final.gds $(ECO1_BUILD)/6_final.gds
 	@status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
 	  $(SIGNOFF) run $(ECO1_TOML) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_ARGS) > $(ECO1_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
-	  $(MAKE) --no-print-directory own_checks || status=1; \
-	  $(MAKE) --no-print-directory eco1_checks || status=1; \
+	  $(MAKE) --no-print-directory own_checks > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	  $(MAKE) --no-print-directory eco1_checks > $(ECO1_BUILD)/logs/eco1_checks.log 2>&1 & eco_own=$$!; \
 	  $(MAKE) --no-print-directory eco1_release_fails || status=1; \
+	  wait $$own || status=1; \
+	  wait $$eco_own || status=1; \
 	  wait $$release || status=1; \
 	  wait $$eco || status=1; \
-	  cat $(BUILD)/logs/signoff.log $(ECO1_BUILD)/logs/signoff.log; \
+	  cat $(BUILD)/logs/own_checks.log $(ECO1_BUILD)/logs/eco1_checks.log $(BUILD)/logs/signoff.log $(ECO1_BUILD)/logs/signoff.log; \
 	  exit $$status
 
 # The bench runs beside the flow, and its log is shown at the end.
