@@ -57,11 +57,13 @@ FLOW_LIB := flow/settings.tcl flow/lib.tcl
 
 # A stage reruns only when the checksum of its inputs changes. The stamp is
 # rewritten only then, so file dates alone never trigger a rerun. Each stamp
-# waits for the stage before it, or make -j would sum an old database.
+# waits for the stage before it, or make -j would sum an old database. The
+# new sum goes to a file of its own, because make signoff runs several
+# makes side by side over the same stamps.
 define stamp
 @mkdir -p $(BUILD)/stamps $(BUILD)/reports $(BUILD)/logs $(@D)
-@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { md5sum $(1); echo '$(2)'; } | md5sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Run one tool, keep its log, and show the log's end when it fails. The
