@@ -182,3 +182,12 @@ sign-off command on the extracted layout.
      - 0
      - +4.9, as r16
      - ``r16_release.rst``
+   * - r18
+     - RTL of ``9fd7814``, flow of ``5449e30``, ECO 1 of ``1d9fb5a`` (clone of ``91aaee0``)
+     - ``make signoff`` from a clean clone: release 1.0 rebuilt (final database the same bytes as r16's), ECO 1 (two buffers for the ``scan_en`` synchronizers, five nets rerouted), sign-off of both configurations with ``--record`` on the ECO's: release 1.0 SIGNOFF PASS, ECO 1 not signed off (one routing miss)
+     - 72,594
+     - 53.83% (start), 55.00% (final)
+     - release 1.0 +9.95 (sign-off, SS, PASS again); ECO 1 slack check passes in every mode and corner
+     - 0
+     - release 1.0 +4.93 at FF; ECO 1 passes; ECO routing and DRC checks fail on one M3 corner spacing miss
+     - ``r18_eco1.rst``

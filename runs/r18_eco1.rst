@@ -112,3 +112,126 @@ The picture (``make eco1_picture``, ``scripts/eco_picture.py``) shows the
 five nets over the die and its SRAMs: ``eco1_se_core`` green, ``eco1_se_tx``
 violet, ``scan_en`` blue, ``net1693`` orange and ``net1635`` red, with the two
 buffers and the two flops marked in black.
+
+Run
+---
+
+Run r18 began as ``make THREADS=8 build/heron_orx/6_final.gds`` in a clean
+clone of ``91aaee0``, the release 1.0 commit, and rebuilt release 1.0 in
+2 h 46 min beside the ECO trials and a sign-off (synthesis 122 s, placement
+303 s, tree 444 s, hold 403 s, route 4,775 s, ECO 740 s, slew stage
+2,846 s, finish 238 s). Every stage report equals r16's, and so do the
+final database, DEF and netlist:
+
+.. code-block:: text
+
+   6063eac108b952fd1135990ac8c45274  r16 and r18 5_eco.odb
+   9fe55f20dd6350df5744ef4b5a5b5702  r16 and r18 6_final.odb
+   4fbc89cbb3acc9f0f2611dcbdcc9d23c  r16 and r18 6_final.def
+   e8e74deddf04d4ba8e795fe1779b6d77  r16 and r18 6_final.v
+
+The clone was then fast-forwarded to ``ba85e77`` and ran ``make signoff
+THREADS=8 ECO1_SIGNOFF_ARGS=--record``. Its stamps found every release stage
+unchanged, and it built ECO 1 (patch 52 s, route 267 s, finish 314 s, GDS
+27 s). The ECO's database and DEF are the same bytes as the trial's on r16's
+database (``71da4601...`` and ``c573c105...``). Its own checks then stopped
+at once, because the three makes that run them side by side raced on one
+temporary stamp file:
+
+.. code-block:: text
+
+   mv: cannot stat 'build/heron_orx/stamps/synth.new': No such file or directory
+   make[1]: *** [Makefile:97: build/heron_orx/stamps/synth] Error 1
+
+That make was stopped, a stamp now writes its new sum to a file of its own
+(``1d9fb5a``), and ``make signoff`` was started again at that commit. It
+found the release and the ECO up to date and ran the two sign-offs and the
+own checks.
+
+Results
+-------
+
+The own checks of both layouts pass, and the release layout still fails
+the two checks that ECO 1 answers (``make eco1_release_fails``):
+
+.. code-block:: text
+
+   PASS: scan_en at u_core_root.se_meta/D 137.5 ps, bound 560 ps (slew 83.2 ps, 1 cells from the pin)
+   PASS: scan_en at u_tx_root.se_meta/D 191.6 ps, bound 810 ps (slew 232.8 ps, 1 cells from the pin)
+   OCC LAYOUT PASS
+   PASS: core insertion 316.1 ps (limit 350 ps)
+   PASS: core skew 73.0 ps (limit 80 ps)
+   PASS: tx insertion 239.1 ps (limit 350 ps)
+   PASS: tx skew 38.5 ps (limit 80 ps)
+   PASS: core to cfg skew 33.6 ps at 943 crossing registers (limit 80 ps)
+   PASS: SLVT share 9.92 % of 72594 cells, without taps, fill, decap and macros (limit 32 %)
+   RESET PASS
+   SCAN PASS
+   ratio 3.6%, limit 15%
+   POWER PASS
+   release 1.0:
+   FAIL: scan_en at u_core_root.se_meta/D 778.0 ps, bound 560 ps (slew 29.4 ps, 17 cells from the pin)
+   FAIL: scan_en at u_tx_root.se_meta/D 1048.8 ps, bound 810 ps (slew 36.0 ps, 22 cells from the pin)
+   FAIL: SS tx: first shift pulse after capture lost, scan_en raised 259.3 ps after a core_clk edge
+   FAIL: SS tx: 864 of 865 shift pulses reached the leaf
+   OCC LAYOUT FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r16, r18)
+     - ECO 1 (r18)
+   * - ``scan_en`` at ``se_meta``, core / tx, SS
+     - 778.0 / 1,048.8 ps
+     - 137.5 / 191.6 ps
+   * - first shift pulses after a capture at the limit, SS
+     - 864 of 865
+     - 865 of 865
+   * - flow's final setup / hold, SS and FF
+     - +10.0 / +4.9 ps
+     - +10.0 / +4.9 ps
+   * - cells (without taps and fill)
+     - 72,592
+     - 72,594
+   * - cells added, removed, resized, moved
+     -
+     - 2, 0, 0, 0
+   * - nets rerouted
+     -
+     - 5
+
+The sign-off of release 1.0 (``signoff/heron_orx.toml``, plain run) ended
+in ``SIGNOFF PASS heron_orx: 29 passed``, with the record's 18 figures
+within 2% (setup +0.009951 ns, hold +0.004929 ns, as r16). The ECO's
+sign-off (``--record``) passed lock, size, design, structure, crossings,
+equiv, frozen (7 of 7, cells_added=2 cells_removed=0 cells_resized=0
+cells_moved=0 nets_rerouted=5 on the trial's identical database), placement,
+LVS, bench, coverage, grid, macros, power, IR, electrical, parasitics, slack
+(54 of 54), corners, sdc, constrained, exceptions and rtl, and failed
+routing and DRC on the same spot:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 8489 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _022695_ and eco1_se_tx at 100.431 106.782 um
+   FAIL  drc          3 of 4 items passed, 8918 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (100.43, 106.78) in heron_orx; stock blocks have none
+
+The ECO's router reported no violation, because it saw ``_022695_`` as a
+special wire, against which its corner spacing rule is not checked. The
+miss is listed in ``signoff/pending`` under both checks, and release 1.1 is not signed off.
+The next step is a check of the spliced layout with the router's own rule
+check on the full database, and a reroute of ``eco1_se_tx`` around the
+corner that it reports.
+
+Not done
+--------
+
+* The rest of the ECO's sign-off (gate simulation, mutants, goals and the
+  record) had not reported when this record was written, so
+  ``runs/signoff.csv`` has no figures of ECO 1 yet.
+* ``signoff run --release`` on ECO 1 was not run.
+* The views of ``make views`` were not rebuilt for release 1.1.
+* Both sign-offs ran for about 2 h 20 min at ``-j 4`` each, beside the own
+  checks of both layouts and a CI run, against 46 minutes for one alone.

@@ -4,70 +4,79 @@ Heron-ORX aligns the undersampled observation path of a 5G massive-MIMO transmit
 
 ![Routed layout](doc/layout_final.png)
 
-The picture shows the final GDS of run r16 (`make signoff` from a clean clone, with the flow of commit `5449e30`), drawn by `scripts/gds_picture.py` (`make final_picture`): M3 green, M4 red, M5 blue, M6 orange, M7 violet, SRAM outlines grey. The eight transmit banks sit in mirrored pairs along the north edge, the tap table in the north-east corner and the eight observation banks along the south-west edge. The die is 266.33 x 178.47 um and the core 264.17 x 176.31 um.
+The picture shows the final GDS of release 1.1 (run r18, ECO 1 on the release 1.0 database), drawn by `scripts/gds_picture.py` (`make final_picture` draws release 1.0's the same way): M3 green, M4 red, M5 blue, M6 orange, M7 violet, SRAM outlines grey. The eight transmit banks sit in mirrored pairs along the north edge, the tap table in the north-east corner and the eight observation banks along the south-west edge. The die is 266.33 x 178.47 um and the core 264.17 x 176.31 um.
 
 ## Status
 
 The RTL is frozen at its state since commit `9fd7814`. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit message.
 
-**Release 1.0** is the layout of run r16 (flow of commit `5449e30`). The tag `v1.0` marks the commit that brought this README.
+**Release 1.1** (not signed off, see below) is release 1.0 with ECO 1, built by run r18 (`runs/r18_eco1.rst`) with the flow and ECO of commit `1d9fb5a`. The release commit is the one that brought this README. Release 1.0 is the layout of run r16 (flow of commit `5449e30`, release commit `91aaee0`), and `make` still rebuilds it unchanged: r18's rebuild gave the same final database, DEF and netlist as r16, byte for byte.
 
-Run r16 (`runs/r16_release.rst`) is `make signoff` in a clean clone, with the flow of commit `5449e30`: the SRAM feeds of the tap table and transmit banks 6 and 7 aimed 40 ps ahead (func hold buffers 2,063 to 1,726), an ECO that takes its slack bounds in ps and swaps Vt for slew, setup and hold in every mode, and a slew stage that buffers the nets a Vt swap cannot mend. The clone took commit `3368964` before its ECO stage and `5449e30` before its slew stage, so every stage ran with the flow files of the final commit. On its final database `signoff run signoff/heron_orx.toml --record` ended in SIGNOFF PASS (28 checks passed, 1 h 48 min at -j 7) and wrote `runs/signoff.csv`, and `signoff run --release`, which compares the run with that record, then ended in SIGNOFF PASS (29 checks passed, record included, 1 h 41 min at -j 12). The sign-off half of r16's own `make signoff` had been stopped by the end of a session before its timing checks reported, so both runs were started on their own on the build that `make signoff` made. `make views` built all 13 views from the same database, and the project's own checks pass on it.
+ECO 1 mends the one miss that release 1.0 left open. `scan_en` reached the `se_meta` flops of the core and tx root synchronizers through the scan enable tree, 778 ps (core) and 1,049 ps (tx) after the pin at SS, so with `scan_en` raised exactly three tx periods before the first shift edge, as the tester rules allow, the OCC simulation on the layout lost that shift pulse at the tx leaf in 1 of 865 windows. The specification's Clock root section now derives the latest arrival that the three-period rule allows (560 ps core, 810 ps tx at SS). The ECO gives each `se_meta` a BUFx6f of its own beside the `scan_en` pin, fed from the port net ahead of the tree, and routes only the five nets it touches. Nothing else moves. The arrival is now 137.5 ps (core) and 191.6 ps (tx), and the OCC simulation passes at SS and FF.
 
-A rebuild in another clean clone (run r17, commit `ecf6a4b`, 8 threads) made the same reports as r16 at every stage that it ran, synthesis to ECO, and its routed and ECO databases are the same bytes as r16's. Its slew stage and finish were not run.
+![ECO 1 nets](doc/eco1_nets.png)
 
-The figures below come from run r16's sign-off (`runs/r16_release.rst`) unless the row says otherwise. Every timing figure rests on the SRAM macros' typical-only Liberty and is an estimate, and so are power and IR drop.
+The five nets of ECO 1 (`make eco1_picture`, `scripts/eco_picture.py`): `eco1_se_core` green, `eco1_se_tx` violet, `scan_en` blue, and the two tree nets that lost a load, `net1693` orange and `net1635` red. The buffers beside the pin and the two `se_meta` flops are marked in black, and the SRAMs are grey.
+
+Run r18 is `make signoff THREADS=8 ECO1_SIGNOFF_ARGS=--record` in a clean clone of `91aaee0` (release 1.0), fast-forwarded to `ba85e77` and then `1d9fb5a` once release 1.0 was rebuilt, so its stamps found every release stage unchanged and it began at the ECO. On release 1.0 the configuration `signoff/heron_orx.toml` ended in SIGNOFF PASS (29 checks passed, the record's 18 figures within 2%). On ECO 1 the configuration `signoff/heron_orx_eco1.toml` passed every check that had reported by the time this README was written (frozen, equivalence, timing at every mode and corner, electrical, power, IR, LVS, bench, coverage and the rest) except routing and DRC, which both found one M3 corner spacing miss (DRC rule M3.S.6) between the new net `eco1_se_tx` and the held net `_022695_` at (100.431, 106.782) um. **Release 1.1 is therefore not signed off.** The miss stands in `signoff/pending` under both checks. The project's own checks pass on both layouts, and `make eco1_release_fails` shows that the arrival check and the OCC simulation still fail on release 1.0. `signoff run --release` on the ECO was not run.
+
+The figures below come from the sign-off of ECO 1 in run r18 (configuration `signoff/heron_orx_eco1.toml`) unless the row says otherwise. Every timing figure rests on the SRAM macros' typical-only Liberty and is an estimate, and so are power and IR drop.
 
 | Target | Limit | Measured | From |
 | --- | --- | --- | --- |
-| Alignment, first read of pass 1 to last beat | 38,000 cycles | 37,494 cycles | bench `test=workload`, r16 sign-off |
+| `scan_en` at the `se_meta` D pins, SS | 560 ps core, 810 ps tx (Clock root section) | 137.5 ps core, 191.6 ps tx (release 1.0: 778.0 and 1,048.8 ps) | `make scan_en_arrival`, r18 |
+| OCC on the layout, SS and FF | exact count, no runt, every shift pulse | 865 of 865 shift pulses at both leaves and corners, with `scan_en` at the limit of the tester rule; programs 0 to 3 give 0, 1, 2, 2 pulses; narrowest core high 463.1 ps SS, 450.7 FF; tx 515.3 SS, 512.1 FF (release 1.0: 864 of 865 at SS, OCC LAYOUT FAIL) | `tests/occ/layout.sh`, r18 |
+| Size of ECO 1 | its own goals | 2 cells added, 0 removed, 0 resized, 0 moved, 5 nets rerouted; pins, outline, logic, clock tree and placement of release 1.0 kept | r18 sign-off, `[frozen]` |
+| Alignment, first read of pass 1 to last beat | 38,000 cycles | 37,494 cycles | bench `test=workload`, r18 sign-off |
 | Longest pass | 4,200 cycles | 4,119 cycles | same run |
-| Bench runs passing | 12 of 12 | 12 of 12 (and the two test-mode runs) | r16 sign-off |
-| RTL lines and branches covered | 90% each | 98.2% and 97.1% (main bench alone) | r16 sign-off |
+| Bench runs passing | 12 of 12 | 12 of 12 (and the two test-mode runs) | r18 sign-off |
+| RTL lines and branches covered | 90% each | 98.2% and 97.1%, as release 1.0 (the RTL and bench are unchanged) (main bench alone) | r16 sign-off; r18 coverage check passed |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 (27 by the main bench alone); the survivor, `largest[5]` of the divider, is equivalent | r16 sign-off, `tb/README.rst` |
-| Mutants caught, control logic | 14 of 20 | 20 of 20 | same run |
-| Gate simulation, equivalence, structure, crossings, RTL checks | pass | pass | r16 sign-off |
-| Placement, macros, grid, routing, DRC, LVS | pass | pass; 0 router violations | r16 sign-off |
-| Setup, every mode and corner | 0 ps | func and capture: +9.95 ps SS (fold `coef_now[1][7]` to `part_sum[1][161]`), +172.6 TT, +241.9 FF; shift: +193.4 SS, +270.6 TT, +311.4 FF | r16 sign-off |
-| Hold, every mode and corner | 0 ps | func and capture: +10.9 ps SS, +14.1 TT, +4.93 FF (fold coefficient scan hop); shift: +22.1 SS, +14.1 TT, +4.93 FF | r16 sign-off |
-| Slew and load limits | 0.32 ns, Liberty loads | 0 pins over in every mode and corner; worst slew 0.32 ns at SS (on the limit), worst load 17.3 of 23.0 fF; clock slew 56.4 of 60 ps at TT | r16 sign-off |
-| Port skew against the port budgets' mean | 5% of each period | SS: core 12.1 ps, tx 5.5, orx 9.2, cfg 6.0; FF: core 22.6 (limit 44.4), tx 18.8 (50.9), orx 7.0, cfg 6.5 | r16 sign-off |
-| Placed setup at SS, func and capture | -45 ps | +10.7 ps after the placement repair (-190.4 ps before it) | r16 (r14 read the same), `make reports` |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | r16 sign-off |
+| Gate simulation, equivalence, structure, crossings, RTL checks | pass | pass | r18 sign-off |
+| Placement, macros, grid, routing, DRC, LVS | pass | release 1.0: pass. ECO 1: routing and DRC fail on one M3 corner spacing miss between `eco1_se_tx` and `_022695_` (open, below); placement, macros, grid and LVS pass | r18 sign-off of both |
+| Setup, every mode and corner | 0 ps | every mode and corner passes (slack check 54 of 54 items); release 1.0 at SS +9.95 ps (func and capture), and the ECO touches no timed path | r18 sign-off |
+| Hold, every mode and corner | 0 ps | every mode and corner passes (54 of 54 items); release 1.0 +4.93 ps at FF | r18 sign-off |
+| Slew and load limits | 0.32 ns, Liberty loads | 0 pins over in every mode and corner (electrical check, 19 of 19 items); the new `scan_en` nets reach 232.8 ps at SS with the scan_en case analysis lifted | r18 sign-off |
+| Port skew against the port budgets' mean | 5% of each period | passes in every mode and corner; release 1.0 SS: core 12.1 ps, tx 5.5, orx 9.2, cfg 6.0 | r18 sign-off |
+| Placed setup at SS, func and capture | -45 ps | +10.7 ps after the placement repair (-190.4 ps before it) | r16 and r18 (same reports), `make reports` |
 | Func hold buffers after the tree | | 1,726 (scan SI 830, cfg to core 700, other 188, reset 1), against 2,063 in r15 | r16, `make hold_classes` |
-| Planned size | about 50,000 cells | 68,166 after synthesis, 72,592 routed (without taps and fill); by unit in the specification's Size section | r16 |
-| Standard-cell and macro area | | 10,017.6 um2 cells, 15,600.9 um2 in 17 macros | r16, `scripts/area_report.tcl` |
-| Die area | at most 47,600 um2 | 266.33 x 178.47 um, 47,531.6 um2 | r16 |
-| Starting utilization | 54% | 53.83% | r16 |
-| Final utilization (no taps or fill) | | 55.00% | r16 |
-| Detailed-route violations | 0 | 0 (route stage), 0 (slew stage), 0 in the sign-off | r16 |
-| Core insertion delay | 350 ps | 316.0 ps | r16 with its SPEF, `scripts/clock_skew.tcl` |
-| Core skew | 80 ps | 72.9 ps (transmit bank 7, fed 40 ps early, is the earliest sink) | same |
+| Planned size | about 50,000 cells | 68,166 after synthesis, 72,594 routed (without taps and fill) | r18 |
+| Standard-cell and macro area | | 10,017.9 um2 cells, 15,600.9 um2 in 17 macros | r18, `scripts/area_report.tcl` |
+| Die area | at most 47,600 um2 | 266.33 x 178.47 um, 47,531.6 um2 | r18 |
+| Starting utilization | 54% | 53.83% | r18 |
+| Final utilization (no taps or fill) | | 55.00% | r18 |
+| Detailed-route violations | 0 | 0 (route stage), 0 (slew stage), 0 (ECO 1), 0 in the sign-off | r18 |
+| Core insertion delay | 350 ps | 316.1 ps | r18 with its SPEF, `scripts/clock_skew.tcl` |
+| Core skew | 80 ps | 73.0 ps (transmit bank 7, fed 40 ps early, is the earliest sink) | same |
 | tx insertion delay and skew | 350 ps, 80 ps | 239.1 ps, 38.5 ps | same |
 | Core to cfg skew at the crossings | 80 ps | 33.6 ps at 943 crossing registers | same |
-| SLVT share | 32% of cells | 9.92% of 72,592 cells | r16 |
-| Scan chains | 16, core within 10% | core 12 x 534 or 535, cfg 2 x 336, tx 609, orx 353 | r16 |
-| Scan shift, every chain | pattern returned | all 16 at their lengths | `tests/scan/run.sh` on the r16 netlist |
-| Four-state reset, control outputs | none unknown | none unknown (RTL and r16 netlist) | `tests/reset/run.sh` |
-| Idle standard-cell power | 15% of full load | 3.6% (1.269 against 35.001 mW at TT, r16 SPEF) | `tests/power/run.sh` on the r16 netlist |
+| SLVT share | 32% of cells | 9.92% of 72,594 cells | r18 |
+| Scan chains | 16, core within 10% | core 12 x 534 or 535, cfg 2 x 336, tx 609, orx 353 | r18 |
+| Scan shift, every chain | pattern returned | all 16 at their lengths | `tests/scan/run.sh` on the r18 netlist |
+| Four-state reset, control outputs | none unknown | none unknown (RTL and r18 netlist) | `tests/reset/run.sh` |
+| Idle standard-cell power | 15% of full load | 3.6% (1.269 against 35.002 mW at TT) | `tests/power/run.sh` on the r18 netlist and SPEF |
 | OCC pulses and reset pins at every phase | exact count, no runt | exact, 0 runts | `tests/occ/run.sh` |
-| OCC on the layout, SS and FF | exact count, no runt | every count and width passes (programs 0 to 3 give 0, 1, 2, 2 pulses; narrowest core high 463.1 ps SS, 450.7 FF; tx 515.3 SS, 512.1 FF); at SS the first shift pulse after capture missed the tx leaf in 1 of 865 windows with `scan_en` raised exactly three tx periods ahead | `tests/occ/layout.sh` on the r16 netlist |
-| Power over the workload, static IR drop | 3% drop | 115.3 mW at TT (macros 85.6 mW); drop 1.68% VDD, 1.76% VSS, at observation bank 6 | r16 sign-off |
+| Power over the workload, static IR drop | 3% drop | passes (power 7 of 7, IR 2 of 2); release 1.0 115.3 mW at TT, drop 1.68% VDD, 1.76% VSS | r18 sign-off |
 
 The sign-off's notes that bear on this: paths through the SRAMs are estimates on typical-only views; the DRC deck ran on a sample of the die's windows and leaves rules that stock blocks break unjudged; LVS traced metal and vias to the cells' pins, since the kit has no LVS deck; equivalence and the RTL checks compare with `scan_en` at 0. The one false path inside a clock (`constraints/exceptions_shift.sdc`, shift_clk into the D pins of scan flops with `scan_en` high) rests on the scan flop's function and on the scan shift simulation.
 
-What is closed: every check of the sign-off command at release on r16 (timing in all three modes at SS, TT and FF, electrical, clocks, port skew, routing, DRC on its sample, LVS by tracing, power, IR, coverage, mutants, the bench's alignment and pass goals, the die-area goal), the project's own clock, area, reset, scan-shift and idle-power checks, the views, and the OCC pulse counts and widths on the layout.
+What is closed: every check of the sign-off command on release 1.0 again in run r18, and every check of ECO 1's configuration (locked limits, `[frozen]` table, size goals) that reported, except routing and DRC (timing in all three modes at SS, TT and FF, electrical, clocks, port skew, routing, DRC on its sample, LVS by tracing, power, IR, coverage, mutants, the bench's alignment and pass goals, the die-area goal), the `scan_en` arrival at both root synchronizers, the OCC simulation on the layout at SS and FF, and the project's own clock, area, reset, scan-shift and idle-power checks on both layouts.
 
 What is open:
 
-- The OCC simulation on the layout ends in OCC LAYOUT FAIL: `scan_en` reaches the tx root's synchronizer through the scan enable tree 0.97 ns after the port at SS (r15's SDF), so the specification's minimum of three functional periods between raising `scan_en` and the next shift edge is about 0.12 ns short (3.17 against 3.05 ns in r15; 1 window of 865 missed in r16, 5 in r15). The integration notes ask the tester for a full cycle. Either the rule or the `scan_en` path to the two root synchronizers needs a change.
+- ECO 1 breaks one M3 corner spacing rule next to `eco1_se_tx` (sign-off routing and DRC checks, rule M3.S.6, run r18). The ECO's router held every other net as special wiring and did not see the miss. Until that net is rerouted clean, release 1.1 is not signed off, and `signoff run --release` on it has not been run.
+- `make views` builds the hand-off views of release 1.0 only. For release 1.1 the GDS, netlist, SPEF and DEF are those in `build/heron_orx_eco1`. Its LEF abstract, Liberty models and written SDC were not built; the pins and outline are unchanged (sign-off `[frozen]`), and the Liberty models give `scan_en` no arcs, but they were not compared.
 - At a release only the main bench counts, and the mutant that holds the core gate request at 1 survives it. A main-bench check of the idle gates caught it, but the sign-off's design check refuses a bench that reaches inside the design, so the check is not in the bench (`tb/README.rst`).
 - The Liberty models of `make views` carry no derates or clock uncertainty and have scalar arcs.
 - There is no test protocol file for pattern generation.
 - The worst signal slew is on the 0.32 ns limit at SS (0 pins over), and hold at FF is +4.9 ps; a chip that times the block flat may read a few ps less hold inside it, so the margin is thin.
+- `scan_en` is constant in every mode, so no sign-off check bounds its path to the root synchronizers. `make scan_en_arrival` is the only check of it, and it measures SS alone.
 - The flow's port-skew lines and the sign-off's do not agree to the ps: on the same SPEF the flow's arrivals are about 8% later and its register sets smaller (`runs/r16_release.rst`). Both pass with room.
 - 830 func hold buffers serve scan SI hops between leaf clusters and 700 serve cfg registers into core, most of them the tap table's write data (run r16's record names the causes).
 - The slew stage's router sweeps the whole die each pass, so the stage takes about an hour for one buffer.
-- A clean rebuild needs about 30 GB in detailed route; with the sign-off beside it the machine ran out of memory once (run r17).
+- A clean rebuild needs about 30 GB in detailed route, and a sign-off needs 8 to 18 GB. A sign-off run beside the routing of r18 was killed twice by the out-of-memory killer (it had been marked to go first).
+- The ECO's finish phase and the arrival check repeat lines of `flow/finish.tcl` and `scripts/port_skew_spef.tcl`, because moving them into the shared flow library would change the inputs of every release stage.
 
 ## Layout of the repository
 
@@ -80,8 +89,9 @@ What is open:
 | `tests/` | generated bench cases (`tests/gen_cases.py`), unit tests, the OCC, reset, scan shift and idle power simulations |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock trees, hold repair, route, ECO, finish, GDS, reports |
-| `scripts/` | the floorplan and scan check, clock skew and insertion, utilization and SLVT share, the layout picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | ECO 1 on the release 1.0 database: the patch, the router session that routes only the touched nets, and the splice of their wiring |
+| `scripts/` | the floorplan and scan check, clock skew and insertion, utilization and SLVT share, the `scan_en` arrival check, the layout pictures |
+| `signoff/` | sign-off configurations of release 1.0 and of ECO 1, their shared settings, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
 
@@ -93,6 +103,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,coverage,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and setup repair, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run of `.ci/run` with an empty HOME took 11 min 15 s on 15 cores at commit `990dc9d`, at low priority beside a detailed-routing run.
+It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,coverage,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and setup repair, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run of `.ci/run` with an empty HOME took 20 min 1 s on 15 cores at commit `543ecc9`, at low priority beside a detailed-routing run and a sign-off.
 
-Other targets: `make synth`, `floorplan`, `grid`, `place`, `cts_trial` (insertion and skew of the trees before repair), `cts` (trees, setup repair at SS, hold repair at SS and FF in func, capture and then shift), `route` (global route, setup and hold repair, detailed route), `eco` (Vt swaps for slew, setup and hold on the routed database, one session a mode), `finish`, `gds`, `reports`, `picture`, `check_damaged` (shows that the check rejects a damaged database), `final_picture` (the picture above, from the final GDS), `clock_area` and `check_clock_damaged` (the clock and area scripts and their rejection of bad input), `hold_classes` (func hold buffers by the class of their endpoint), `worst_paths` (the 20 worst setup and hold endpoints of every mode at SS and FF, and the worst of each class), `port_skew_spef` (the flow's port-skew lines under a given SPEF), `unit_size` (cells and area by unit from a synthesis that keeps the hierarchy), `views` and `check_views_damaged` (the hand-off views and the rejection of damaged ones), `own_checks` (clock and area scripts, reset, scan shift and idle power simulations on the final netlist) and `signoff`, which builds everything from a clean checkout to GDS and runs `signoff run signoff/heron_orx.toml` (with `SIGNOFF_ARGS`, for example `--record`) and `own_checks`. Unit tests: `tests/unit/*/run.sh`, `tests/occ/run.sh`, `tests/occ/layout.sh NETLIST SPEF` (the OCC on the layout), `python3 -m model.selftest`, `python3 tests/gen_cases.py --check`.
+Other targets: `make synth`, `floorplan`, `grid`, `place`, `cts_trial` (insertion and skew of the trees before repair), `cts` (trees, setup repair at SS, hold repair at SS and FF in func, capture and then shift), `route` (global route, setup and hold repair, detailed route), `eco` (Vt swaps for slew, setup and hold on the routed database, one session a mode), `finish`, `gds`, `reports`, `picture`, `check_damaged` (shows that the check rejects a damaged database), `final_picture` (release 1.0's final GDS, drawn as the picture above), `clock_area` and `check_clock_damaged` (the clock and area scripts and their rejection of bad input), `hold_classes` (func hold buffers by the class of their endpoint), `worst_paths` (the 20 worst setup and hold endpoints of every mode at SS and FF, and the worst of each class), `port_skew_spef` (the flow's port-skew lines under a given SPEF), `unit_size` (cells and area by unit from a synthesis that keeps the hierarchy), `views` and `check_views_damaged` (the hand-off views of release 1.0 and the rejection of damaged ones), `own_checks` (clock and area scripts, reset, scan shift and idle power simulations on the release 1.0 netlist), `eco1` (ECO 1 on the release 1.0 database, into `build/heron_orx_eco1`), `scan_en_arrival` (the arrival of `scan_en` at both `se_meta` D pins at SS against its bound, by default on the ECO's layout), `eco1_checks` (that check, the OCC simulation on the layout, and the clock, area, reset, scan shift and idle power checks on the ECO's layout), `eco1_release_fails` (the arrival check and the OCC simulation on the release 1.0 layout, which must both fail), `eco1_picture` (the picture of the ECO's nets) and `signoff`, which builds release 1.0 and ECO 1 from a clean checkout and then runs `signoff run` on both configurations beside the own checks of both layouts and `eco1_release_fails` (`SIGNOFF_ARGS`, for example `--record`, goes to both sign-offs and `ECO1_SIGNOFF_ARGS` to the ECO's alone). Unit tests: `tests/unit/*/run.sh`, `tests/occ/run.sh`, `tests/occ/layout.sh NETLIST SPEF` (the OCC on the layout), `python3 -m model.selftest`, `python3 tests/gen_cases.py --check`.
