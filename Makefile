@@ -344,7 +344,7 @@ check_views_damaged: $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW
 # are, and the ECO writes its database, netlist, SPEF and GDS to ECO1_BUILD.
 ECO1_BUILD ?= build/$(DESIGN)_eco1
 ECO1_TOML  ?= signoff/$(DESIGN)_eco1.toml
-ECO1_FILES := eco/scan_en.tcl eco/route_nets.py eco/splice_nets.py
+ECO1_FILES := eco/scan_en.tcl eco/route_nets.py eco/splice_nets.py eco/check_nets.py eco/route_rounds.sh
 # The router's result depends on its thread count, so the ECO keeps its own.
 ECO1_THREADS := 4
 
@@ -358,12 +358,9 @@ $(ECO1_BUILD)/stamps/eco1: $(BUILD)/6_final.odb FORCE
 $(ECO1_BUILD)/6_final.odb: $(ECO1_BUILD)/stamps/eco1
 	$(call run,eco1_patch,ECO_PHASE=patch ECO_START=$(BUILD)/6_final.odb OUT_DIR=$(ECO1_BUILD) $(OPENROAD) -exit -no_init eco/scan_en.tcl,$(ECO1_BUILD))
 	@cat $(ECO1_BUILD)/reports/eco_patch.txt
-	$(call run,eco1_route,ECO_DEF=$(ECO1_BUILD)/eco_patched.def ECO_NETS=$(ECO1_BUILD)/eco_nets.txt \
-	  ECO_ROUTED_DEF=$(ECO1_BUILD)/eco_routed.def ECO_REPORT=$(ECO1_BUILD)/reports/eco_route_drc.rpt \
-	  ECO_LAYERS=M2-M7 ECO_LAYER_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15" \
-	  THREADS=$(ECO1_THREADS) $(OPENROAD) -python -exit -threads $(ECO1_THREADS) eco/route_nets.py,$(ECO1_BUILD))
-	@grep -E "^(held|routed) nets" $(ECO1_BUILD)/logs/eco1_route.log
-	@python3 eco/splice_nets.py $(ECO1_BUILD)/eco_patched.def $(ECO1_BUILD)/eco_routed.def $(ECO1_BUILD)/eco_nets.txt $(ECO1_BUILD)/eco_spliced.def
+	$(call run,eco1_route,ECO_LAYERS=M2-M7 ECO_LAYER_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15" \
+	  OPENROAD=$(OPENROAD) eco/route_rounds.sh $(ECO1_BUILD) $(ECO1_THREADS),$(ECO1_BUILD))
+	@grep -E "^round" $(ECO1_BUILD)/logs/eco1_route.log
 	$(call run,eco1_finish,ECO_PHASE=finish OUT_DIR=$(ECO1_BUILD) $(OPENROAD) -exit -no_init -threads $(ECO1_THREADS) eco/scan_en.tcl,$(ECO1_BUILD))
 	@cat $(ECO1_BUILD)/reports/finish.txt
 

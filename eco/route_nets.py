@@ -5,15 +5,21 @@
 # copied to special boxes), which the router only avoids. The scratch
 # database is read from DEF, since the router stops on a held net read from
 # the .odb. The nets' new wiring is written to a DEF of its own, to be
-# spliced into the patched DEF.
+# spliced into the patched DEF. The router does not check every rule against
+# special wiring, so eco/check_nets.py checks the spliced layout, and each of
+# its markers in ECO_BLOCKAGES becomes a routing blockage on its layer, a
+# little wider than the marker, for the next round.
 # Usage: openroad -python -exit eco/route_nets.py, with ECO_DEF, ECO_NETS,
-#        ECO_ROUTED_DEF, ECO_REPORT and the Makefile's LEF variables set
+#        ECO_ROUTED_DEF, ECO_REPORT, ECO_BLOCKAGES (a file, maybe empty) and
+#        the Makefile's LEF variables set
 
 import os
 import sys
 
 import odb
 from openroad import Design, Tech
+
+BLOCKAGE_MARGIN_UM = 0.1
 
 
 def fail(message):
@@ -75,6 +81,25 @@ for net in block.getNets():
     net.setSpecial()
     held += 1
 print(f"held nets: {held}, shapes: {shapes}")
+
+# Blockages where an earlier round broke a rule against a held net
+units = block.getDbUnitsPerMicron()
+margin = BLOCKAGE_MARGIN_UM * units
+blockages = 0
+with open(env["ECO_BLOCKAGES"]) as file:
+    for line in file:
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) < 5:
+            fail(f"unparsed blockage: {line.strip()}")
+        layer = block.getTech().findLayer(fields[0])
+        if layer is None:
+            fail(f"no layer {fields[0]} for blockage: {line.strip()}")
+        x0, y0, x1, y1 = (float(value) * units for value in fields[1:5])
+        odb.dbObstruction_create(block, layer, int(x0 - margin), int(y0 - margin), int(x1 + margin), int(y1 + margin))
+        blockages += 1
+print(f"blockages: {blockages}")
 
 # Route the listed nets
 threads = env.get("THREADS", "4")
