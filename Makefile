@@ -412,7 +412,9 @@ eco1_checks: $(ECO1_BUILD)/6_final.odb
 # sign-off command on both and the project's own checks, side by side.
 # Every part runs even when another fails. SIGNOFF_ARGS=--record writes the
 # run's figures to runs/signoff.csv. ECO1_SIGNOFF_ARGS sets the ECO's run
-# apart, so that one run can record while the other compares.
+# apart, so that one run can record while the other compares. The sign-off
+# refuses --record with --release: a release compares with a record that a
+# run of its own wrote.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)

@@ -228,8 +228,10 @@ requirement was eased. Bench runs are named by their plusargs
      - high
      - The specification now bounds the arrival at ``se_meta`` (560 ps
        core, 810 ps tx at SS). ECO 1 gives each ``se_meta`` a buffer of its
-       own beside the ``scan_en`` pin, which reads 137.5 and 191.6 ps. The
+       own beside the ``scan_en`` pin, which reads 137.5 and 191.4 ps. The
        tester rule stays at three functional periods.
      - ``make scan_en_arrival`` (fails on the release 1.0 layout, passes on
        ECO 1), ``tests/occ/layout.sh`` on both layouts (1.0 fails, ECO 1
-       passes), run r18
+       passes), runs r18 and r19; the ECO's first route broke one M3
+       corner spacing rule (r18), and its routing rounds now end in the
+       router's rule check on the spliced layout (r19)

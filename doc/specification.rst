@@ -525,7 +525,7 @@ enable tree, a string of repair buffers across the die (17 to core and 22
 to tx), at 778 ps and 1,049 ps at SS, which broke both bounds. ECO 1
 (release 1.1) gives each ``se_meta`` a buffer of its own (BUFx6f) beside the
 ``scan_en`` pin, fed from the port net ahead of the tree, and the arrival is
-then 137.5 ps (core) and 191.6 ps (tx). The pin alone could not drive the
+then 137.5 ps (core) and 191.4 ps (tx). The pin alone could not drive the
 wire: with both D pins on the port net, they saw 0.49 and 0.54 ns of slew.
 ``make scan_en_arrival`` (``scripts/scan_en_arrival.tcl``) measures the
 arrival on a layout's SPEF with the sign-off's derates and port drive, and
