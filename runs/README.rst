@@ -193,7 +193,7 @@ sign-off command on the extracted layout.
      - ``r18_eco1.rst``
    * - r19
      - RTL of ``9fd7814``, flow of ``5449e30``, ECO 1 of ``1564dc7`` (clone of ``c0da2ab``)
-     - clean rebuild of release 1.0 (final database the same bytes as r16's), ECO 1 routed in rounds that end in the router's rule check on the spliced layout (two rounds: the M3 corner spacing miss of r18 is blocked and routed round); ECO 1's sign-off with ``--record`` passed every check that reported (routing, DRC, slack 54 of 54) but had no verdict when the session ended; its ``--release`` run and release 1.0's sign-off were stopped
+     - clean rebuild of release 1.0 (final database the same bytes as r16's), ECO 1 routed in rounds that end in the router's rule check on the spliced layout (two rounds: the M3 corner spacing miss of r18 is blocked and routed round); ECO 1's sign-off with ``--record``: SIGNOFF PASS; its ``--release`` run and release 1.0's sign-off were stopped
      - 72,594
      - 53.83% (start), 55.00% (final)
      - ECO 1 slack check passes in every mode and corner

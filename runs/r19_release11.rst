@@ -172,15 +172,26 @@ was written:
    PASS  corners      14 of 14 items passed, 6170 s
 
 and also lock, structure, design, placement, coverage, equiv, crossings,
-bench, grid, macros, rtl and parasitics. Clocks, SDC, constrained,
-exceptions (one audit of the timing, about 18 minutes in r18), goals and
-record were still running, and the session ended before them.
+bench, grid, macros, rtl, parasitics, clocks, sdc, constrained, exceptions,
+goals and record. The run ended in:
+
+.. code-block:: text
+
+   SIGNOFF PASS heron_orx_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup and hold slack (ps) by mode and corner, SS, TT and FF:
+
+.. code-block:: text
+
+   func SS +10.05/+10.55, TT +172.89/+14.08, FF +241.94/+4.93
+   shift SS +193.44/+21.94, TT +270.70/+14.08, FF +311.53/+4.93
+   capture SS +10.05/+10.55, TT +172.89/+14.08, FF +241.94/+4.93
+
+``[frozen]``: cells_added=2, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=5.
 
 Not done
 --------
 
-* The ECO's sign-off did not reach its verdict, so release 1.1 is not
-  signed off and ``runs/signoff.csv`` has no figures of ECO 1.
 * ``signoff run --release`` on ECO 1 was stopped before its verdict.
 * Release 1.0 was not signed off again in this run.
 * The views of ``make views`` were not rebuilt for release 1.1.

@@ -18,7 +18,7 @@ ECO 1 mends the one miss that release 1.0 left open. `scan_en` reached the `se_m
 
 The five nets of ECO 1 (`make eco1_picture`, `scripts/eco_picture.py`): `eco1_se_core` green, `eco1_se_tx` violet, `scan_en` blue, and the two tree nets that lost a load, `net1693` orange and `net1635` red. The buffers beside the pin and the two `se_meta` flops are marked in black, and the SRAMs are grey.
 
-Run r19 is `make THREADS=8 gds` in a clean clone of `c0da2ab` (whose release flow is that of `91aaee0`), which rebuilt release 1.0, then `make signoff THREADS=8 SIGNOFF_JOBS=6` in the same clone fast-forwarded to `1564dc7`, which found release 1.0 up to date and built ECO 1, and `signoff run signoff/heron_orx_eco1.toml -j 6 --record` by hand, since the sign-off refuses `--record` together with `--release` and that make had asked for both. On ECO 1 that run passed lock, size, structure, design, placement, coverage, equivalence, crossings, bench, frozen (7 of 7), LVS, grid, power, macros, IR, gate simulation, routing (6 of 6), RTL, DRC (3 of 3), mutants, parasitics, electrical, slack (54 of 54) and corners; its audit of clocks, SDC, constrained endpoints and exceptions, then goals and record, were still running when this README was written. **Release 1.1 is therefore not signed off yet**, and `signoff run --release` on it, which had passed the 16 checks from lock to IR, was stopped with it. The project's own checks pass on both layouts, and `make eco1_release_fails` shows that the arrival check and the OCC simulation still fail on release 1.0.
+Run r19 is `make THREADS=8 gds` in a clean clone of `c0da2ab` (whose release flow is that of `91aaee0`), which rebuilt release 1.0, then `make signoff THREADS=8 SIGNOFF_JOBS=6` in the same clone fast-forwarded to `1564dc7`, which found release 1.0 up to date and built ECO 1, and `signoff run signoff/heron_orx_eco1.toml -j 6 --record` by hand, since the sign-off refuses `--record` together with `--release` and that make had asked for both. On ECO 1 that run ended in `SIGNOFF PASS heron_orx_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` and wrote the ECO's figures to `runs/signoff.csv`. Setup/hold slack in ps by mode and corner: func SS +10.05/+10.55, TT +172.89/+14.08, FF +241.94/+4.93; shift SS +193.44/+21.94, TT +270.70/+14.08, FF +311.53/+4.93; capture SS +10.05/+10.55, TT +172.89/+14.08, FF +241.94/+4.93. `[frozen]`: cells_added=2, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=5. `signoff run --release` on ECO 1, which had passed the 16 checks from lock to IR, was stopped before its verdict when the session ended, so the release bars of 1.1 are not yet shown. The project's own checks pass on both layouts, and `make eco1_release_fails` shows that the arrival check and the OCC simulation still fail on release 1.0.
 
 The figures below come from the sign-off of ECO 1 in run r18 (configuration `signoff/heron_orx_eco1.toml`) unless the row says otherwise. Every timing figure rests on the SRAM macros' typical-only Liberty and is an estimate, and so are power and IR drop.
 
@@ -61,11 +61,11 @@ The figures below come from the sign-off of ECO 1 in run r18 (configuration `sig
 
 The sign-off's notes that bear on this: paths through the SRAMs are estimates on typical-only views; the DRC deck ran on a sample of the die's windows and leaves rules that stock blocks break unjudged; LVS traced metal and vias to the cells' pins, since the kit has no LVS deck; equivalence and the RTL checks compare with `scan_en` at 0. The one false path inside a clock (`constraints/exceptions_shift.sdc`, shift_clk into the D pins of scan flops with `scan_en` high) rests on the scan flop's function and on the scan shift simulation.
 
-What is closed: ECO 1's configuration (locked limits, `[frozen]` table, size goals) passed every check that reported in run r19 (all but clocks, SDC, constrained, exceptions, goals and record, which were still running), the `scan_en` arrival at both root synchronizers, the OCC simulation on the layout at SS and FF, and the project's own clock, area, reset, scan-shift and idle-power checks on both layouts in run r19. Release 1.0's sign-off passed in runs r16 (`--release`) and r18 on the same bytes that r19 rebuilt.
+What is closed: ECO 1's configuration (locked limits, `[frozen]` table, size goals) ended in SIGNOFF PASS in run r19 (`--record`), the `scan_en` arrival at both root synchronizers, the OCC simulation on the layout at SS and FF, and the project's own clock, area, reset, scan-shift and idle-power checks on both layouts in run r19. Release 1.0's sign-off passed in runs r16 (`--release`) and r18 on the same bytes that r19 rebuilt.
 
 What is open:
 
-- The sign-off of ECO 1 in r19 had not reached its verdict when the session ended: clocks, SDC, constrained, exceptions, goals and record had not reported, so `runs/signoff.csv` has no figures of ECO 1 and release 1.1 is not signed off. Its `--release` run was stopped too.
+- `signoff run --release` on ECO 1 has not reached a verdict: r19's run was stopped when the session ended, after passing the 16 checks from lock to IR.
 - `make signoff` has not yet ended in SIGNOFF PASS for both configurations in one run by itself. In r19 the ECO's part was asked for `--record` and `--release` together, which the sign-off refuses, and release 1.0's sign-off was stopped 40 minutes in (all it had run passed) to leave memory for the ECO's two runs. With the ECO's figures now in `runs/signoff.csv`, a plain `make signoff` compares both with the record; it was not run.
 - `make views` builds the hand-off views of release 1.0 only. For release 1.1 the GDS, netlist, SPEF and DEF are those in `build/heron_orx_eco1`. Its LEF abstract, Liberty models and written SDC were not built; the pins and outline are unchanged (sign-off `[frozen]`), and the Liberty models give `scan_en` no arcs, but they were not compared.
 - At a release only the main bench counts, and the mutant that holds the core gate request at 1 survives it. A main-bench check of the idle gates caught it, but the sign-off's design check refuses a bench that reaches inside the design, so the check is not in the bench (`tb/README.rst`).
