@@ -59,6 +59,30 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$flop_vt_tag/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$flop_vt_tag/H
 flow_repair_design
 
+# scan_en to the root synchronizers
+# Through the scan enable tree, scan_en reached u_tx_root.se_meta about 1 ns
+# after the pin at SS, more than the three-period tester rule leaves. Each
+# se_meta D pin gets a buffer of its own on the port net, beside the pin, and
+# later repair leaves these nets alone. The pin cannot drive the wire itself
+# (over 0.5 ns of slew at the D pins).
+set port_net [[$block findBTerm scan_en] getNet]
+set port_box [[$block findBTerm scan_en] getBBox]
+set se_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set_dont_touch [get_nets [$port_net getName]]
+foreach domain {core tx} {
+    set se_pin [[$block findInst u_${domain}_root.se_meta] findITerm D]
+    set se_buffer [odb::dbInst_create $block $se_buffer_master scan_en_buffer_$domain]
+    set se_net [odb::dbNet_create $block scan_en_$domain]
+    [$se_buffer findITerm A] connect $port_net
+    [$se_buffer findITerm Y] connect $se_net
+    $se_pin disconnect
+    $se_pin connect $se_net
+    $se_buffer setLocation [$port_box xCenter] [expr {[$port_box yCenter] + 2 * $dbu}]
+    $se_buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells scan_en_buffer_$domain]
+    set_dont_touch [get_nets scan_en_$domain]
+}
+
 detailed_placement -max_displacement $dpl_max_displacement
 estimate_parasitics -placement
 set lines [list "placed     [flow_slack_summary]"]

@@ -46,7 +46,7 @@ set min_clock_layer M4
 set scan_cell SDFHx1_ASAP7_75t_$flop_vt_tag
 set scan_chains {core 12 cfg 2 tx 1 orx 1}
 set scan_balance 0.10
-set scan_exclude {*_root.se_meta* *_root.se_sync* *_root.occ_count* *_root.u_reset.*}
+set scan_exclude {*_root.se_meta* *_root.se_sync* *_root.occ_count* *_root.u_reset.* *_root.u_wake_sync.*}
 # braces keep the brackets literal for string match
 set scan_sync_first [list {*stage_q\[0\]*} {*se_meta*}]
 

@@ -34,6 +34,7 @@ module align_sequencer (
   output logic [17:0]  result_gain_i,
   output logic [17:0]  result_gain_q,
   output logic [11:0]  result_used,
+  output logic         result_solved,
   output logic [3:0]   result_iterations,
   output logic         result_converged,
   output logic         result_error,
@@ -153,6 +154,7 @@ module align_sequencer (
   logic [17:0] gain_q_q;
   logic [11:0] used_pending_q;
   logic [11:0] used_q;
+  logic        solved_q;
   logic        converged_q;
   logic        error_q;
   logic [1:0]  error_code_q;
@@ -302,6 +304,7 @@ module align_sequencer (
       solve_busy_q <= 1'b0;
       fit_ready_q <= 1'b0;
       pass_count_q <= '0;
+      solved_q <= 1'b0;
       converged_q <= 1'b0;
       error_q <= 1'b0;
       error_code_q <= '0;
@@ -317,6 +320,7 @@ module align_sequencer (
       // Solve ends, under a pass or while waiting for it
       if (solve_finished) begin
         solve_busy_q <= 1'b0;
+        solved_q <= 1'b1;
         if (solve_error) begin
           error_q <= 1'b1;
           error_code_q <= error_code;
@@ -334,6 +338,7 @@ module align_sequencer (
             tx_wake_q <= 1'b1;
             flush_q <= 1'b1;
             pass_count_q <= '0;
+            solved_q <= 1'b0;
             converged_q <= 1'b0;
             error_q <= 1'b0;
             error_code_q <= '0;
@@ -496,8 +501,9 @@ module align_sequencer (
     end
   end
 
-  // Results and pass settings. Each is loaded before anything reads it, so
-  // they take no reset, which keeps them off the core reset tree.
+  // Results and pass settings. Each is loaded at START or before anything
+  // reads it, so they take no reset, which keeps them off the core reset
+  // tree.
   always_ff @(posedge clk) begin
     if (solve_finished) begin
       used_q <= used_pending_q;
@@ -512,6 +518,7 @@ module align_sequencer (
         if (take_start) begin
           gain_i_q <= '0;
           gain_q_q <= '0;
+          used_q <= '0;
           lag_q <= '0;
         end
       end
@@ -673,6 +680,7 @@ module align_sequencer (
   assign result_gain_i = gain_i_q;
   assign result_gain_q = gain_q_q;
   assign result_used = used_q;
+  assign result_solved = solved_q;
   assign result_iterations = pass_count_q;
   assign result_converged = converged_q;
   assign result_error = error_q;

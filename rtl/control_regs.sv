@@ -49,6 +49,7 @@ module control_regs (
   input  logic [17:0]  result_gain_i,
   input  logic [17:0]  result_gain_q,
   input  logic [11:0]  result_used,
+  input  logic         result_solved,
   input  logic [3:0]   result_iterations,
   input  logic         result_converged,
   input  logic         result_error,
@@ -416,12 +417,18 @@ module control_regs (
       align_cycles_q <= '0;
       pass_cycles_q <= '0;
     end else if (start_now) begin
+      gain_i_q <= '0;
+      gain_q_q <= '0;
       status_iterations_q <= '0;
       converged_q <= 1'b0;
       error_q <= 1'b0;
       error_code_q <= '0;
     end else if (report_taken) begin
-      used_q <= result_used;
+      // The starting delay and an aborted capture come with no solve behind
+      // them, so their reports leave the count alone.
+      if (result_solved) begin
+        used_q <= result_used;
+      end
       status_iterations_q <= result_iterations;
       converged_q <= result_converged;
       if (report_end) begin

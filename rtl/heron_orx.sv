@@ -150,6 +150,7 @@ module heron_orx #(
   logic [17:0]  result_gain_i;
   logic [17:0]  result_gain_q;
   logic [11:0]  result_used;
+  logic         result_solved;
   logic [3:0]   result_iterations;
   logic         result_converged;
   logic         result_error;
@@ -373,6 +374,7 @@ module heron_orx #(
     .result_gain_i        (result_gain_i),
     .result_gain_q        (result_gain_q),
     .result_used          (result_used),
+    .result_solved        (result_solved),
     .result_iterations    (result_iterations),
     .result_converged     (result_converged),
     .result_error         (result_error),
@@ -470,6 +472,7 @@ module heron_orx #(
     .result_gain_i        (result_gain_i),
     .result_gain_q        (result_gain_q),
     .result_used          (result_used),
+    .result_solved        (result_solved),
     .result_iterations    (result_iterations),
     .result_converged     (result_converged),
     .result_error         (result_error),

@@ -116,11 +116,19 @@ scheme = "static"
 from = ["occ_core_pulses*", "occ_tx_pulses*"]
 reason = "OCC pulse counts are static during a pattern and only loaded while scan_en is high"
 
+# The tx wake synchronizer runs ahead of the tx root gate and takes every
+# tx_clk edge in capture, so tx_wake stays with the synchroniser entry below.
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = ["u_sequencer.state_q", "start_ack", "tap_ack", "report_valid", "report_end", "result_*", "gain_used_i", "gain_used_q",
+        "start_request", "tap_request", "tap_phase", "u_regs.tap_data_q", "report_ack", "config_*",
+        "tx_arm", "trigger_lag", "u_tx_ingress.armed_q", "u_tx_ingress.flushed_q", "u_tx_ingress.running_q",
+        "u_tx_ingress.u_fifo.wr_gray_q", "u_tx_ingress.u_fifo.rd_gray_q", "u_tx_ingress.u_fifo.store",
+        "orx_arm", "orx_arm_offset", "capture_flush", "u_obs_ingress.armed_q", "u_obs_ingress.flushed_q",
+        "u_obs_ingress.u_fifo.wr_gray_q", "u_obs_ingress.u_fifo.rd_gray_q", "u_obs_ingress.u_fifo.store",
+        "trigger_level", "first_sample"]
 modes = ["capture"]
-reason = "a capture pattern pulses one domain only, so every register of another domain holds the value of the last shift edge"
+reason = "a capture pattern pulses one domain only, and each of these registers and the registers it reaches in another domain sit behind their domain's OCC gate or on shift_clk, so the one that is not pulsed holds the value of the last shift edge"
 
 # functional crossings
 [[crossing]]
