@@ -144,7 +144,8 @@ Ports
      - 1
      - cfg
      - east
-     - level, ``IRQ_STATUS & IRQ_ENABLE`` not zero, from a register
+     - level, ``IRQ_STATUS & IRQ_ENABLE`` not zero, one cfg cycle after
+       ``IRQ_STATUS`` and ``IRQ_ENABLE``
    * - ``shift_clk``
      - in
      - 1
@@ -195,6 +196,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Unused bits read 0. An address
 that is not listed reads 0 and ignores writes. Every response is OKAY.
+Writes honour ``s_axil_wstrb`` byte by byte. ``COMMAND`` and the
+``IRQ_STATUS`` clear act only when strobe 0 is set.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +225,9 @@ that is not listed reads 0 and ignores writes. Every response is OKAY.
      - bit 0 ``BUSY``, bit 1 ``TAP_PENDING``, bit 2 ``CONVERGED``, bit 3
        ``ERROR``, bits 7:4 ``ITERATIONS`` (fit passes run), bits 9:8
        ``ERROR_CODE`` (1 too few samples, 2 pivot under floor, 3 capture
-       aborted), bit 10 ``START_PENDING``
+       aborted), bit 10 ``START_PENDING``. A read accepted after the edge at
+       which the ``START`` write's ``s_axil_bvalid`` rises returns ``BUSY``
+       (or ``START_PENDING``) as 1.
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -268,8 +273,9 @@ that is not listed reads 0 and ignores writes. Every response is OKAY.
      - ``DELAY``
      - RO
      - 0
-     - starting delay from ``START``, then the delay after each accepted
-       solve
+     - keeps its value until the capture ends, then shows the starting
+       delay, then the delay after each accepted solve. An aborted capture
+       leaves it unchanged.
    * - 0x034
      - ``GAIN_I``
      - RO
@@ -280,12 +286,15 @@ that is not listed reads 0 and ignores writes. Every response is OKAY.
      - ``GAIN_Q``
      - RO
      - 0
-     - gain, imaginary part, sign-extended from 18 bits
+     - gain, imaginary part, sign-extended from 18 bits, cleared and set
+       with ``GAIN_I``
    * - 0x03C
      - ``USED_COUNT``
      - RO
      - 0
-     - bits 11:0, used samples of the last fit pass, refused or not
+     - bits 11:0, used samples of the last solved pass. It is set when each
+       solve ends, refused or not, and otherwise kept, so it reads 0 after
+       reset until the first solve.
    * - 0x040
      - ``TRIGGER_LAG``
      - RO
@@ -326,11 +335,16 @@ there, so ``ITERATIONS`` can be below ``CONFIG.ITERATIONS``.
 
 Configuration registers are copied by core at ``START``, so writes during an
 alignment apply to the next one. Results are updated at the end of each
-accepted solve and the counters at the end of the alignment.
+accepted solve, and ``TRIGGER_LAG`` and the counters at the end of the
+alignment. After ``ERROR`` code 1 or 2, ``ALIGN_CYCLES`` runs to the refused
+solve and ``PASS_CYCLES`` gives the longest pass that ended before it. After
+code 3, ``TRIGGER_LAG``, ``ALIGN_CYCLES`` and ``PASS_CYCLES`` read 0, and
+``CAPTURE_CYCLES`` runs to the abort.
 
 The slave registers the write address and data at the port, because the
 input budget takes half the cfg period. The register is written, and
-``s_axil_bvalid`` is raised, in the cfg cycle after both have been accepted.
+``s_axil_bvalid`` rises, at the cfg edge after the one that accepts the later
+of the two. ``s_axil_rvalid`` rises at the edge that accepts the read address.
 
 Stream
 ------
@@ -343,10 +357,12 @@ only. Samples outside the buffer can only sit at the start or the end of the
 on the final delay and is not signalled in any other way. The adaptation
 engine must therefore take the end of the packet from ``m_axis_tlast`` and
 must not count beats. An alignment that ends with ``IRQ_STATUS.ERROR`` sends
-no packet at all, so the engine must not wait for one after an error. With the
-default 4 taps the packet is complete only when ``DELAY`` lies from 0xFE00
-to 0x1FDFF (0.992 to 1.992 samples), and a final delay of 3 samples, for
-example, gives 2,047 beats. The formula is in the specification's
+no packet at all, so the engine must not wait for one after an error. A core
+reset during an output pass ends the packet without ``m_axis_tlast``, so the
+engine must discard the beats since the last ``tlast`` when core is reset.
+With the default 4 taps the packet is complete only when ``DELAY`` lies from
+0xFE00 to 0x1FDFF (0.992 to 1.992 samples), and a final delay of 3 samples,
+for example, gives 2,047 beats. The formula is in the specification's
 *Output pass* section.
 
 Where requests meet
@@ -361,14 +377,22 @@ Where requests meet
      - both are accepted; the read returns the value before the write
    * - write address and data on different cycles
      - the write completes when both have been accepted, in either order
-   * - ``START`` while ``BUSY``
+   * - ``START`` while ``BUSY``, with or without ``TAP_PENDING``
      - ignored
    * - ``START`` while ``TAP_PENDING``
      - ``START_PENDING`` is set; the alignment starts after the tap write
+   * - ``START`` and ``TAP_WRITE`` in one write
+     - the tap write is done first, then the alignment starts
+       (``START_PENDING`` meanwhile)
+   * - ``START`` done in the cycle that sets ``IRQ_STATUS.DONE`` or ``ERROR``
+     - ignored. ``BUSY`` falls with that event.
    * - ``TAP_WRITE`` while ``BUSY``
      - held pending (``TAP_PENDING``) and done when the alignment ends
    * - writes to ``TAP_PHASE`` or ``TAP_DATAk`` while ``TAP_PENDING``
-     - ignored, so the staged word cannot change under a pending write
+     - ignored, so the staged word cannot change under a pending write. A
+       write is ignored when ``TAP_PENDING`` is 1 in the cycle it is done.
+       When core is idle, ``TAP_PENDING`` clears before the next write can be
+       taken.
    * - ``TAP_WRITE`` while ``TAP_PENDING``
      - ignored
    * - a second ``tx_trigger`` during or after a capture

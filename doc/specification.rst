@@ -270,10 +270,16 @@ and multiply, and one 31-bit division. For example, with a four-stage
 multiplier and a radix-4 divider that takes 18 cycles for 31 bits, the delay
 is ready 48 cycles after ``solve_start`` and the gain at cycle 75.
 
-Against a floating-point solve of the same sums with the exact ``g0``, the
-step stays within about 1 LSB and the gain within 2 LSB, over random channels
-with gains from 0.05 to 1.8 and steps of up to two samples. The model's
-self-check holds them to 2 and 3 LSB.
+For broadband signals, such as the white channels of the model's self-check,
+the step stays within about 1 LSB and the gain within 2 LSB of a
+floating-point solve of the same sums with the exact ``g0``, over gains from
+0.05 to 1.8 and steps of up to two samples. The self-check holds them to 2
+and 3 LSB. ``pp`` scales with the square of the signal's frequency, so a
+narrow-band signal near zero frequency keeps few bits of it after the common
+shift of step 2. Below 0.02 cycle per transmit sample the step can then miss
+by several hundred LSB, or by more than one phase step (1,024 LSB) when the
+signal is close to a single tone, and up to about 0.1 cycle per sample by a
+few LSB.
 
 Output pass
 -----------
@@ -347,7 +353,9 @@ Capture alignment
 -----------------
 
 All edges below are rising edges. A flop that samples a signal at an edge
-takes the value the signal had just before that edge.
+takes the value the signal had just before that edge. A register's value at
+an edge is the value that edge samples from it, which the register took one
+edge earlier.
 
 1. ``tx_data`` and ``tx_trigger`` enter port registers at every ``tx_clk``
    edge. Let ``e`` be the first tx edge at which the registered trigger is 1
@@ -592,10 +600,10 @@ so a pattern drives the domain's resets directly.
 
 Only control state takes the reset. In core the data registers (accumulator
 rows, solver operands and outputs, results and cycle counters) have none,
-because each is loaded before it is read. This takes most core flops off
-the reset tree. The accumulator rows are cleared by a nine-step
-shift after ``pass_start``, and the values that software reads sit in cfg
-registers that do reset.
+because each is cleared at ``START`` or loaded before it is read. This takes
+most core flops off the reset tree. The accumulator rows are cleared by a
+nine-step shift after ``pass_start``, and the values that software reads sit
+in cfg registers that do reset.
 
 .. list-table::
    :header-rows: 1
@@ -605,19 +613,26 @@ registers that do reset.
      - Effect on the other domains
    * - ``core_rst_n``
      - sequencer, solver, datapath, stream output, FIFO read sides
-     - aborts a capture and an alignment with no event. A pending tap write
-       or start stays pending in cfg, and the tap table keeps its contents.
+     - aborts a capture and an alignment with no event, and the tap table
+       keeps its contents. A ``START`` or ``TAP_WRITE`` that is pending, or
+       is written while core is in reset, waits and runs when core leaves
+       reset.
    * - ``tx_rst_n``
      - tx capture control, tx FIFO write side
-     - during a capture or its arm handshakes, aborts it with ``ERROR``
-       code 3. During the tx wake-up or the flush it only delays the arming.
+     - from the arming of orx until both buffers are full, it aborts the
+       capture with ``ERROR`` code 3. During the tx wake-up or the flush it
+       only delays the arming.
    * - ``orx_rst_n``
      - orx capture control, obs FIFO write side
-     - during a capture or its arm handshakes, aborts it with ``ERROR``
-       code 3. During the flush it only delays the arming.
+     - from the arming of orx until both buffers are full, it aborts the
+       capture with ``ERROR`` code 3. During the flush it only delays the
+       arming.
    * - ``cfg_rst_n``
      - registers, AXI4-Lite slave
-     - an alignment in progress runs to its end, and its events are dropped
+     - an alignment in progress runs to its end and sends its packet.
+       ``BUSY`` reads 1 until it ends, and its results, counters and events
+       are dropped. A pending tap write or start is dropped, and a ``START``
+       that core has already taken runs with the programmed configuration.
 
 A core, tx or orx reset also empties both sides of the FIFOs that its
 domain touches, because each FIFO side takes the other side's reset through
@@ -1183,8 +1198,9 @@ ten rows. ``SDFH`` has only QN, so the data inverts at every stage, and
 ``scan_out[i]`` is a buffer on the last QN. The core chains must lie within
 10% of each other in length.
 
-OCC counters, ``scan_en`` synchronizers and reset synchronizers are not
-scanned, and no chain ends on a synchronizer's first stage.
+OCC counters, ``scan_en`` synchronizers, reset synchronizers and the tx wake
+synchronizer (``u_tx_root.u_wake_sync``) are not scanned, and no chain ends
+on a synchronizer's first stage.
 ``occ_core_pulses`` and ``occ_tx_pulses`` are static during a pattern, and a
 pattern programs pulses in one domain only.
 
