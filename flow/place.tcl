@@ -68,7 +68,6 @@ flow_repair_design
 set port_net [[$block findBTerm scan_en] getNet]
 set port_box [[$block findBTerm scan_en] getBBox]
 set se_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-set_dont_touch [get_nets [$port_net getName]]
 foreach domain {core tx} {
     set se_pin [[$block findInst u_${domain}_root.se_meta] findITerm D]
     set se_buffer [odb::dbInst_create $block $se_buffer_master scan_en_buffer_$domain]
@@ -82,6 +81,7 @@ foreach domain {core tx} {
     set_dont_touch [get_cells scan_en_buffer_$domain]
     set_dont_touch [get_nets scan_en_$domain]
 }
+set_dont_touch [get_nets [$port_net getName]]
 
 detailed_placement -max_displacement $dpl_max_displacement
 estimate_parasitics -placement
