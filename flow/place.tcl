@@ -78,6 +78,11 @@ foreach domain {core tx} {
     $se_pin connect $se_net
     $se_buffer setLocation [$port_box xCenter] [expr {[$port_box yCenter] + 2 * $dbu}]
     $se_buffer setPlacementStatus PLACED
+}
+
+# global_connect skips a dont_touch cell, so the supplies go first.
+global_connect
+foreach domain {core tx} {
     set_dont_touch [get_cells scan_en_buffer_$domain]
     set_dont_touch [get_nets scan_en_$domain]
 }
