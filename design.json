@@ -99,7 +99,7 @@
       "+test=edges",
       "+test=cfg_phase",
       "+test=gain_phase",
-      "+test=errors",
+      "+test=errors +verilator+rand+reset+2",
       "+test=requests"
     ]
   },

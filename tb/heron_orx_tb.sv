@@ -59,7 +59,7 @@ module heron_orx_tb;
 
   // How results are judged
   typedef enum int {CHECK_FULL, CHECK_PARTIAL, CHECK_ABORTED} check_kind_t;
-  typedef enum int {STREAM_NONE, STREAM_FULL, STREAM_OBSERVED} stream_kind_t;
+  typedef enum int {STREAM_NONE, STREAM_FULL, STREAM_OBSERVED, STREAM_LENGTH} stream_kind_t;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_STALLS} ready_kind_t;
 
   // Ports
@@ -182,6 +182,16 @@ module heron_orx_tb;
   logic [31:0] delay_seen [$];
   logic [31:0] gain_i_seen [$];
   logic [31:0] gain_q_seen [$];
+
+  // Reads of the results run, one entry per round
+  longint round_time [$];
+  logic [31:0] round_used [$];
+  logic [31:0] round_gain_i [$];
+  logic [31:0] round_gain_q [$];
+  logic [31:0] round_delay [$];
+  logic [31:0] used_before = 0;
+  logic [31:0] delay_before = 0;
+  bit packet_closed = 0;
 
   // Last alignment
   longint start_time = 0;
@@ -602,16 +612,24 @@ module heron_orx_tb;
 
     if (stream_kind == STREAM_NONE)
       fail($sformatf("unexpected stream beat 0x%016h", data));
-    if (beat_count >= int'(stream_beats.size()))
-      fail($sformatf("stream beat %0d after the last of %0d", beat_count, stream_beats.size()));
-    want = stream_beats[beat_count];
-    if (stream_kind == STREAM_FULL && data !== want)
-      fail($sformatf("stream beat %0d is 0x%016h, expected 0x%016h", beat_count, data, want));
-    if (stream_kind == STREAM_OBSERVED && data[31:0] !== want[31:0])
-      fail($sformatf("observed half of stream beat %0d is 0x%08h, expected 0x%08h", beat_count, data[31:0],
-                     want[31:0]));
-    if (last !== (beat_count == int'(stream_beats.size()) - 1))
-      fail($sformatf("tlast is %0d at stream beat %0d of %0d", last, beat_count, stream_beats.size()));
+
+    // random data, where only the length and tlast are known
+    if (stream_kind == STREAM_LENGTH) begin
+      if (packet_closed)
+        fail($sformatf("stream beat %0d after tlast", beat_count));
+      packet_closed = last;
+    end else begin
+      if (beat_count >= int'(stream_beats.size()))
+        fail($sformatf("stream beat %0d after the last of %0d", beat_count, stream_beats.size()));
+      want = stream_beats[beat_count];
+      if (stream_kind == STREAM_FULL && data !== want)
+        fail($sformatf("stream beat %0d is 0x%016h, expected 0x%016h", beat_count, data, want));
+      if (stream_kind == STREAM_OBSERVED && data[31:0] !== want[31:0])
+        fail($sformatf("observed half of stream beat %0d is 0x%08h, expected 0x%08h", beat_count, data[31:0],
+                       want[31:0]));
+      if (last !== (beat_count == int'(stream_beats.size()) - 1))
+        fail($sformatf("tlast is %0d at stream beat %0d of %0d", last, beat_count, stream_beats.size()));
+    end
     beat_count++;
     last_beat_time = $time;
   endtask
@@ -648,7 +666,7 @@ module heron_orx_tb;
       "stalls", "idle_capture", "cfg_phase", "edges":
         limit = 150;
       "errors":
-        limit = 220;
+        limit = 340;
       "phases", "gain_phase":
         limit = 250;
       "resets_alone":
@@ -1219,7 +1237,8 @@ module heron_orx_tb;
 
     // Power-on
 
-    static task automatic power_on(input string first_case, input bit odd_cfg = 0);
+    static task automatic power_on(input string first_case, input bit odd_cfg = 0,
+                                   input longint reset_length = 100000);
       test_mode = 0;
       scan_en = 0;
       scan_in = 0;
@@ -1234,7 +1253,7 @@ module heron_orx_tb;
       cfg_phase = core_t0 + (odd_cfg ? CORE_PERIOD : 0);
       place_frame(tx_t0 + trigger_index * TX_PERIOD);
       clocks_on = 1;
-      #(100000);
+      #(reset_length);
       release_resets();
       repeat (4)
         @(posedge cfg_clk);
@@ -2170,6 +2189,232 @@ module heron_orx_tb;
       align(CHECK_PARTIAL, 1);
     endtask
 
+    // Results during alignments on random data
+
+    // The frame is off, so tx and orx carry random samples, and tx_trigger rises 90 ns after the
+    // START response, when tx is armed. Polling starts 20 cfg cycles after the response.
+    static task automatic start_random(input logic [31:0] config_value, input logic [31:0] delay_init,
+                                       input bit stream);
+      write_register(ADDR_CONFIG, config_value);
+      write_register(ADDR_USED_FLOOR, 0);
+      write_register(ADDR_DELAY_INIT, delay_init);
+      write_register(ADDR_IRQ_ENABLE, 32'h3);
+      read_register(ADDR_USED_COUNT, used_before);
+      read_register(ADDR_DELAY, delay_before);
+
+      frame_on = 0;
+      extra_triggers.delete();
+      beat_count = 0;
+      packet_closed = 0;
+      stream_kind = stream ? STREAM_LENGTH : STREAM_NONE;
+      round_time.delete();
+      round_used.delete();
+      round_gain_i.delete();
+      round_gain_q.delete();
+      round_delay.delete();
+
+      start_time = $time;
+      write_register(ADDR_COMMAND, COMMAND_START);
+      start_cycle = write_accept_cycle;
+      trigger_time = edge_at_or_after(tx_phase, TX_PERIOD, $time + 90000);
+      extra_triggers.push_back(trigger_time);
+      wait_cfg_cycles(20);
+    endtask
+
+    // Read USED_COUNT, GAIN_I, GAIN_Q and then DELAY in rounds until irq. A tx (1) or orx (2)
+    // reset can be placed in the capture.
+    static task automatic poll_rounds(input int reset_which = 0, input longint reset_time = 0);
+      logic [31:0] value;
+      longint deadline;
+      bit pending;
+
+      pending = reset_which != 0;
+      deadline = trigger_time + 40000000;
+      while (!irq) begin
+        if (pending && $time >= reset_time) begin
+          reset_by_number(reset_which, RESET_MIN);
+          pending = 0;
+        end
+        round_time.push_back($time);
+        read_register(ADDR_USED_COUNT, value);
+        round_used.push_back(value);
+        read_register(ADDR_GAIN_I, value);
+        round_gain_i.push_back(value);
+        read_register(ADDR_GAIN_Q, value);
+        round_gain_q.push_back(value);
+        read_register(ADDR_DELAY, value);
+        round_delay.push_back(value);
+        if ($time > deadline)
+          fail("no interrupt at the end of the alignment");
+      end
+    endtask
+
+    // The outcome after irq, then every round against the register rules. DELAY is read last in a
+    // round, so while it still shows the old or the starting delay no solve of this alignment had
+    // been reported when the other three were read. USED_COUNT must then keep its value from
+    // before START and both gains must read 0. After solve k it must hold the used count of pass
+    // k, which the fold rule gives from the delay that pass used. Rule breaks are misses, so that
+    // every alignment of the run reports.
+    static task automatic check_random(input bit aborted);
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [31:0] lag;
+      logic [31:0] delay_init;
+      logic [31:0] start;
+      logic [31:0] shown;
+      logic [31:0] pass_delay;
+      logic [31:0] used;
+      logic [31:0] gain_i;
+      logic [31:0] gain_q;
+      logic [31:0] delay;
+      logic [31:0] counts [$];
+      int passes;
+      int stage;
+      int previous;
+      bit allowed;
+      bit start_seen;
+      bit used_missed;
+      bit gain_missed;
+
+      if (aborted)
+        check_status(32'h308, 32'hFFFFFF0B);
+      else
+        check_status(32'h0, 32'hFFFFFF0B);
+      read_register(ADDR_IRQ_STATUS, value);
+      expect_value("IRQ_STATUS", value, aborted ? 2 : 1);
+      clear_irq(value);
+      stream_kind = STREAM_NONE;
+
+      read_register(ADDR_STATUS, status);
+      passes = int'(status[7:4]);
+      read_register(ADDR_TRIGGER_LAG, lag);
+      read_register(ADDR_DELAY_INIT, delay_init);
+      read_register(ADDR_DELAY, delay);
+      read_register(ADDR_GAIN_I, gain_i);
+      read_register(ADDR_GAIN_Q, gain_q);
+      read_register(ADDR_USED_COUNT, used);
+      start = delay_init + ((lag - 32'd3) << 16);
+      if (aborted)
+        note($sformatf("aborted, USED_COUNT %0d, gain %0d %0d, %0d rounds", used, $signed(gain_i), $signed(gain_q),
+                       round_used.size()));
+      else
+        note($sformatf("%0d passes from delay 0x%08h to 0x%08h, USED_COUNT %0d, gain %0d %0d, %0d rounds", passes,
+                       start, delay, used, $signed(gain_i), $signed(gain_q), round_used.size()));
+      if (round_used.size() < 20)
+        fail($sformatf("only %0d rounds of reads during the alignment", round_used.size()));
+
+      counts.push_back(used_before);
+      pass_delay = start;
+      shown = delay_before;
+      stage = 0;
+      start_seen = 0;
+      used_missed = 0;
+      gain_missed = 0;
+      foreach (round_delay[k]) begin
+        previous = stage;
+        if (round_delay[k] !== shown) begin
+          shown = round_delay[k];
+          if (stage == 0 && shown === start)
+            start_seen = 1;
+          else begin
+            counts.push_back(32'(inside_count(pass_delay)));
+            pass_delay = shown;
+            stage++;
+          end
+        end
+
+        allowed = 0;
+        for (int j = previous; j <= stage; j++)
+          if (round_used[k] === counts[j])
+            allowed = 1;
+        if (!used_missed && (round_used[k] > OBSERVED || !allowed)) begin
+          used_missed = 1;
+          if (stage == 0)
+            miss($sformatf("USED_COUNT read %0d at %0d ns with DELAY at 0x%08h, before the first solve, not %0d",
+                           round_used[k], round_time[k] / 1000, round_delay[k], used_before));
+          else
+            miss($sformatf("USED_COUNT read %0d at %0d ns after solve %0d, where pass %0d used %0d samples",
+                           round_used[k], round_time[k] / 1000, stage, stage, counts[stage]));
+        end
+        if (!gain_missed && stage == 0 && (round_gain_i[k] !== 0 || round_gain_q[k] !== 0)) begin
+          gain_missed = 1;
+          miss($sformatf("GAIN_I %0d and GAIN_Q %0d at %0d ns with DELAY at 0x%08h, before the first solve, not 0",
+                         $signed(round_gain_i[k]), $signed(round_gain_q[k]), round_time[k] / 1000, round_delay[k]));
+        end
+      end
+
+      // The rounds must have followed every solve and, after a capture, the starting delay.
+      if (stage != passes || shown !== delay)
+        fail($sformatf("DELAY showed %0d solves ending at 0x%08h, STATUS %0d passes ending at 0x%08h", stage, shown,
+                       passes, delay));
+      if (!aborted && !start_seen)
+        fail("no round saw the starting delay in DELAY");
+
+      if (used !== counts[stage])
+        miss($sformatf("USED_COUNT is %0d at the end, expected %0d", used, counts[stage]));
+      if (aborted && (gain_i !== 0 || gain_q !== 0))
+        miss($sformatf("GAIN_I %0d and GAIN_Q %0d after an aborted capture, cleared at START", $signed(gain_i),
+                       $signed(gain_q)));
+      if (!aborted) begin
+        check_packet(delay);
+        if (!packet_closed)
+          fail("the packet ended without tlast");
+      end
+    endtask
+
+    static task automatic check_nonzero_gain();
+      logic [31:0] gain_i;
+      logic [31:0] gain_q;
+
+      read_register(ADDR_GAIN_I, gain_i);
+      read_register(ADDR_GAIN_Q, gain_q);
+      if (gain_i === 0 && gain_q === 0)
+        fail("the alignment before a START with a gain check ended with a zero gain");
+    endtask
+
+    static task automatic test_results();
+      power_on("converge", 0, RESET_MIN);
+      frame_on = 0;
+      case_name = "random";
+      write_taps();
+
+      // two passes from power-up
+      start_random(2, 0, 1);
+      poll_rounds();
+      check_random(0);
+
+      // one pass after a nonzero gain. A DELAY_INIT of -72 samples puts the starting delay within a
+      // few samples of 0, where 2,047 or 2,048 samples are used.
+      check_nonzero_gain();
+      start_random(1, 32'hFFB8_0000, 1);
+      poll_rounds();
+      check_random(0);
+
+      // cfg reset while idle right after a solve, then two passes that use fewer samples
+      reset_pulse(0, 0, 0, 1, RESET_MIN);
+      reset_staging();
+      check_reset_values();
+      check_cleared_results();
+      start_random(2, 0, 1);
+      poll_rounds();
+      check_random(0);
+
+      // an orx reset aborts the capture after a nonzero gain
+      check_nonzero_gain();
+      start_random(1, 0, 0);
+      poll_rounds(2, trigger_time + 2000000);
+      check_random(1);
+
+      // all four resets, then a tx reset in the capture
+      reset_pulse(1, 1, 1, 1, RESET_MIN);
+      reset_staging();
+      check_reset_values();
+      check_cleared_results();
+      start_random(1, 0, 0);
+      poll_rounds(1, trigger_time + 2000000);
+      check_random(1);
+    endtask
+
     // Where requests meet
 
     // Write all ones and zeros, and read each register back through its field
@@ -2433,8 +2678,10 @@ module heron_orx_tb;
         Bench::test_cfg_phase();
       "gain_phase":
         Bench::test_cases('{"far_gain", "half_phase", "far_gain", "gain_clamp"}, 0, READY_RANDOM);
-      "errors":
+      "errors": begin
+        Bench::test_results();
         Bench::test_errors();
+      end
       "requests":
         Bench::test_requests();
       default:
