@@ -16,7 +16,7 @@ for tool in verilator sta python3 timeout md5sum; do
 done
 
 models=(tests/reset/fakeram_256x128.sv tests/reset/fakeram7_256x32.sv sim/fakeram7_64x256.sv)
-for file in "$netlist" ${spef:+"$spef"} tests/power/power_tb.sv tests/power/power.tcl tests/power/power_ratio.py \
+for file in "$netlist" ${spef:+"$spef"} tests/power/power_tb.sv tests/power/power.tcl tests/power/power_ratio.py tests/power/vcd_for_sta.py \
     tests/reset/kit_cells.py tests/reset/seq_cells.v constraints/func.sdc \
     tests/cases/workload/config.hex tests/cases/taps_t4.hex "${models[@]}"; do
   [ -f "$file" ] || { echo "missing $file"; echo "POWER FAIL"; exit 1; }
@@ -66,13 +66,14 @@ for window in idle full; do
   [ $sim_status -ne 124 ] || { echo "the $window window timed out after 900 s"; echo "POWER FAIL"; exit 1; }
   grep -qx "POWER WINDOW DONE" "$out/sim_$window.log" || { echo "the $window window did not complete"; echo "POWER FAIL"; exit 1; }
   [ -s "$out/$window.vcd" ] || { echo "no activity file $out/$window.vcd"; echo "POWER FAIL"; exit 1; }
+  python3 tests/power/vcd_for_sta.py "$out/$window.vcd" "$out/${window}_sta.vcd" || { echo "POWER FAIL"; exit 1; }
 done
 
 # Both windows in OpenSTA, side by side
 pids=()
 for window in idle full; do
   POWER_LIBS="${libs[*]}" POWER_NETLIST="$netlist" POWER_SDC=constraints/func.sdc POWER_SPEF="$spef" \
-    POWER_SCOPE=power_tb/dut POWER_VCD="$out/$window.vcd" POWER_JSON="$out/$window.json" \
+    POWER_SCOPE=power_tb/dut POWER_VCD="$out/${window}_sta.vcd" POWER_JSON="$out/$window.json" \
     timeout 1800 sta -no_init -exit tests/power/power.tcl > "$out/sta_$window.log" 2>&1 &
   pids+=($!)
 done
