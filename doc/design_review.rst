@@ -235,3 +235,43 @@ requirement was eased. Bench runs are named by their plusargs
        passes), runs r18 and r19; the ECO's first route broke one M3
        corner spacing rule (r18), and its routing rounds now end in the
        router's rule check on the spliced layout (r19)
+   * - R23
+     - Release 1.1 could show a ``USED_COUNT`` that no fit pass of the
+       running alignment produced. Core's ``used_q`` had no reset and was
+       not cleared at ``START``, and every report to cfg carried it, the
+       report of the starting delay and the end report of an aborted capture
+       among them. From power-up it showed a leftover count at the end of
+       the capture (553 in the bench run below), after a cfg
+       reset the count from before it, and after an aborted capture the
+       previous alignment's count.
+     - medium
+     - Core clears ``used_q`` at ``START`` and marks the reports that follow
+       a solve of the running alignment (``result_solved``). cfg takes the
+       count only from those, so ``USED_COUNT`` changes only when a solve
+       ends.
+     - bench ``test=errors`` with random register values at power-up (fails
+       on release 1.1 with seven misses), run r20
+   * - R24
+     - Release 1.1 kept the previous gain in ``GAIN_I`` and ``GAIN_Q`` from
+       ``START`` until the starting delay was published (about 8.5 us), and
+       for good after an aborted capture, although both registers are
+       cleared at ``START``.
+     - medium
+     - cfg clears both gain registers at ``START``.
+     - bench ``test=errors``, as R23
+   * - R25
+     - Release 1.1 put the two flops of the tx wake synchronizer on the tx
+       chain. They sit on the tx test mux output ahead of the root gate, so
+       in every capture pattern they took each free-running ``tx_clk`` edge
+       and unloaded values that no pattern could predict. The capture
+       exception between core and tx and the sign-off's capture crossing
+       waiver covered them on the reason that a register of another domain
+       holds its shifted value, which is false for these two.
+     - high
+     - The wake synchronizer is not scanned, like the other root flops
+       ahead of the gates. The capture exceptions name only registers behind
+       the OCC gates or on ``shift_clk``, the wake path keeps the func bound
+       of one core period, and the crossing waiver names its sources, so
+       ``tx_wake`` is checked as a synchronizer in capture too.
+     - ``tests/scan/capture.sh`` (fails on the release 1.1 scan netlist),
+       the sign-off's crossings and timing checks on run r20

@@ -349,7 +349,7 @@ specification's Scan section.
      - 336
    * - 14
      - tx
-     - 609
+     - 607
    * - 15
      - orx
      - 353

@@ -1161,7 +1161,7 @@ Scan
 ----
 
 There are 16 scan chains, and every chain holds flops of one clock domain
-only. The lengths below were measured after stitching in run r10.
+only. The lengths below were measured after stitching in run r20.
 
 .. list-table::
    :header-rows: 1
@@ -1172,7 +1172,7 @@ only. The lengths below were measured after stitching in run r10.
      - Flops per chain
    * - core
      - 0 to 11
-     - 6,412
+     - 6,413
      - 534 or 535
    * - cfg
      - 12 and 13
@@ -1180,14 +1180,14 @@ only. The lengths below were measured after stitching in run r10.
      - 336
    * - tx
      - 14
-     - 609
-     - 609
+     - 607
+     - 607
    * - orx
      - 15
      - 353
      - 353
 
-The tx chain is the longest, so a load at 100 MHz takes 6.09 us.
+The tx chain is the longest, so a load at 100 MHz takes 6.07 us.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Flops are swapped to
 ``SDFHx1`` after the floorplan and stitched by location after global

@@ -1,5 +1,6 @@
 # Heron-ORX ECO 1 sign-off configuration: scan_en taken to the core and tx
-# root synchronizers from its port, on the routed database of release 1.0
+# root synchronizers from its port, on the routed database of release 1.0.
+# It runs at commit ed51f02, whose make eco1 builds the ECO's database.
 include = ["signoff/heron_orx.limits.toml", "signoff/heron_orx.common.toml"]
 
 [vars]
