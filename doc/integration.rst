@@ -125,11 +125,11 @@ specification's Clocks section.
 
 The chip balances its clock tree against the latency inside the block. The
 Liberty models carry it as insertion arcs. The table gives their range at SS
-and FF (run r16), from the earliest sink, the OCC flops on the raw clock, to
+and FF (run r20), from the earliest sink, the OCC flops on the raw clock, to
 the latest flop behind the root gate. The port budgets count from the mean
 arrival at the port registers, which the final report of the flow gives as
-``port skew`` lines (run r16 at SS: core 297.6 ps, cfg 274.9 ps, tx 222.6 ps,
-orx 347.4 ps).
+``port skew`` lines (run r20 at SS: core 310.2 ps, cfg 274.5 ps, tx 215.4 ps,
+orx 336.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -138,22 +138,22 @@ orx 347.4 ps).
      - Insertion at SS
      - Insertion at FF
    * - ``core_clk``
-     - 57.5 to 286.6 ps
-     - 40.6 to 198.6 ps
+     - 65.3 to 292.8 ps
+     - 46.8 to 203.7 ps
    * - ``cfg_clk``
-     - 202.7 to 233.7 ps
-     - 121.1 to 146.3 ps
+     - 199.4 to 233.0 ps
+     - 117.6 to 145.7 ps
    * - ``tx_clk``
-     - 61.9 to 213.1 ps
-     - 37.4 to 143.6 ps
+     - 62.0 to 206.2 ps
+     - 37.0 to 133.6 ps
    * - ``orx_clk``
-     - 213.6 to 266.0 ps
-     - 130.6 to 169.3 ps
+     - 208.7 to 253.4 ps
+     - 129.0 to 160.7 ps
 
 ``core_clk`` and ``cfg_clk`` are the pair that the chip must balance, because
 their crossing registers have no synchronizer. Inside the block the cfg tree
-is delayed to the core tree's mean, and the two differ by 33.6 ps at the
-crossing registers (run r16, limit 80 ps), so the skew that the chip adds
+is delayed to the core tree's mean, and the two differ by 40.6 ps at the
+crossing registers (run r20, limit 80 ps), so the skew that the chip adds
 between the two pins must stay within the remainder.
 
 What the block expects of the chip
@@ -228,7 +228,7 @@ next ``core_clk`` edge at the port registers.
      - 0
 
 The built Liberty models give what the block itself needs at its pins
-(run r16, the largest requirement of each group, clock-to-output at a 5 fF
+(run r20, the largest requirement of each group, clock-to-output at a 5 fF
 load). They hold no derates or uncertainty, so the chip adds its own.
 Each model was written in a session of its own corner, from the func
 constraints without ``set_driving_cell``, so the FF model carries FF
@@ -249,37 +249,37 @@ before tape-out, not only against the Liberty model.
      - Hold, SS / FF
      - Clock to output, SS / FF
    * - ``tx_data``, ``tx_trigger``
-     - 30.8 / -24.7 ps
-     - 104.9 / 86.2 ps
+     - 1.3 / -26.5 ps
+     - 110.3 / 84.0 ps
      -
    * - ``orx_data``
-     - 13.3 / -39.5 ps
-     - 93.6 / 89.1 ps
+     - 26.1 / -30.4 ps
+     - 80.8 / 83.2 ps
      -
    * - ``m_axis_tready``
-     - 99.8 / 11.0 ps
-     - 181.0 / 135.5 ps
+     - 63.7 / -4.3 ps
+     - 121.8 / 111.7 ps
      -
    * - AXI4-Lite inputs
-     - 415.7 / 193.9 ps
-     - 112.3 / 84.5 ps
+     - 420.4 / 205.9 ps
+     - 120.8 / 85.9 ps
      -
    * - ``occ_*_pulses``
-     - 46.5 / 6.2 ps
-     - 201.0 / 110.1 ps
+     - 58.0 / 20.2 ps
+     - 204.1 / 115.2 ps
      -
    * - stream outputs
      -
      -
-     - 408.4 to 506.9 / 253.1 to 294.7 ps
+     - 435.2 to 522.5 / 270.1 to 305.1 ps
    * - AXI4-Lite outputs, ``irq``
      -
      -
-     - 370.9 to 451.4 / 213.2 to 245.7 ps
+     - 370.2 to 433.2 / 213.7 to 236.7 ps
    * - ``scan_out``
      -
      -
-     - 459.7 to 568.7 / 283.1 to 357.5 ps
+     - 446.3 to 569.6 / 269.7 to 355.1 ps
 
 Every AXI4-Lite output and ``irq`` comes straight from a register. In shift
 and capture the same budgets hold against whichever clock drives the port
@@ -395,15 +395,12 @@ at least one full cycle and leaving at least one full cycle between every
 while the muxes switch, so no truncated pulse reaches a tree in either
 direction.
 
-In release 1.1 each root synchronizer takes ``scan_en`` from a buffer of
-its own beside the pin, 138 ps (core) and 192 ps (tx) after the pin at SS,
+Each root synchronizer takes ``scan_en`` from a buffer of its own beside
+the pin, 125 ps (core) and 154 ps (tx) after the pin at SS in run r20,
 against bounds of 560 and 810 ps that the specification's Clock root section
-derives from these rules. Release 1.0 took it through the scan enable tree
-(0.78 and 1.05 ns), so its first shift pulse after a capture could miss the
-tx tree when ``scan_en`` rose exactly three tx periods ahead. The OCC
-simulation on the release 1.1 layout (``tests/occ/layout.sh``) passes at SS
-and FF with every ``scan_en`` edge at that limit, so the three-period rules
-above hold as written.
+derives from these rules. The OCC simulation on the layout
+(``tests/occ/layout.sh``) passes at SS and FF with every ``scan_en`` edge at
+that limit, so the three-period rules above hold as written.
 
 Supply
 ------
@@ -412,7 +409,7 @@ The block has one supply domain, ``VDD`` and ``VSS``, with no power switches.
 Its pins are the M7 straps of its grid. They run north to south over the full
 core height, 0.544 um wide, with a ``VSS`` and ``VDD`` pair every 21.6 um and
 ``VDD`` 1.088 um east of ``VSS``. The first ``VSS`` strap is centred 2.0 um
-in from the west core edge. The abstract of run r16 has 13 straps of each
+in from the west core edge. The abstract of run r20 has 13 straps of each
 net. The chip grid should connect to every strap from M8.
 
 The static drop inside the block, from the M7 pins to the cells, is held to

@@ -528,13 +528,13 @@ up) on the data path and early (5% down) on ``shift_clk``. The setup of
      - 810
 
 At FF the same terms give 716 ps (core) and 907 ps (tx), so SS binds.
-In release 1.0, ``scan_en`` reached both ``se_meta`` flops through the scan
-enable tree, a string of repair buffers across the die (17 to core and 22
-to tx), at 778 ps and 1,049 ps at SS, which broke both bounds. ECO 1
-(release 1.1) gives each ``se_meta`` a buffer of its own (BUFx6f) beside the
-``scan_en`` pin, fed from the port net ahead of the tree, and the arrival is
-then 137.5 ps (core) and 191.4 ps (tx). The pin alone could not drive the
-wire: with both D pins on the port net, they saw 0.49 and 0.54 ns of slew.
+Through the scan enable tree, a string of repair buffers across the die,
+``scan_en`` would reach the two flops at about 0.8 and 1.0 ns, past both
+bounds. The place stage therefore gives each ``se_meta`` a buffer of its own
+(BUFx6f) beside the ``scan_en`` pin, fed from the port net ahead of the
+tree, and keeps these nets out of later repair. In run r20 the arrival is
+125.2 ps (core) and 154.2 ps (tx). The pin alone cannot drive the wire: with
+both D pins on the port net, they saw 0.49 and 0.54 ns of slew.
 ``make scan_en_arrival`` (``scripts/scan_en_arrival.tcl``) measures the
 arrival on a layout's SPEF with the sign-off's derates and port drive, and
 fails over the bound.
