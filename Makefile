@@ -263,8 +263,6 @@ clock_area: $(BUILD)/6_final.odb
 check_clock_damaged: $(BUILD)/3_place.odb $(BUILD)/reports/cts_trial.txt
 	@CHECK_OUT=$(BUILD)/bad_input scripts/run_checks.sh --bad-input $(BUILD)/3_place.odb $(BUILD)/4_1_tree.odb
 
-# The project's own figures on the final layout: clocks, area, reset,
-# scan shift and idle power
 # Port skew of the final database under another SPEF (the sign-off's, for
 # example), at SS alone, against the flow's own lines in reports/finish.txt
 PORT_SKEW_SPEF ?= $(BUILD)/6_final.spef
@@ -275,13 +273,24 @@ port_skew_spef: $(BUILD)/6_final.odb
 	  || { tail -20 $(BUILD)/logs/port_skew_spef.log; exit 1; }
 	@grep -E "^(spef|port skew|arrival)" $(BUILD)/logs/port_skew_spef.log
 
+# The project's own checks of the final layout. The capture simulation,
+# the longest, runs beside the others.
 own_checks: $(BUILD)/6_final.odb
 	@status=0; \
+	  mkdir -p $(BUILD)/logs; \
+	  CAPTURE_BUILD=$(BUILD)/scan_capture CAPTURE_ROUNDS=1 tests/scan/capture.sh $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt \
+	    > $(BUILD)/logs/scan_capture.log 2>&1 & capture=$$!; \
 	  scripts/run_checks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef || status=1; \
+	  $(MAKE) --no-print-directory scan_en_arrival || status=1; \
+	  OCC_BUILD=$(BUILD)/occ tests/occ/layout.sh $(BUILD)/6_final.v $(BUILD)/6_final.spef > $(BUILD)/logs/occ_layout.log 2>&1 || status=1; \
+	  grep -E "^(SS|FF|FAIL|OCC LAYOUT)" $(BUILD)/logs/occ_layout.log || true; \
 	  RESET_BUILD=$(BUILD)/reset_rtl tests/reset/run.sh || status=1; \
 	  RESET_BUILD=$(BUILD)/reset_netlist tests/reset/run.sh $(BUILD)/6_final.v || status=1; \
 	  SCAN_BUILD=$(BUILD)/scan tests/scan/run.sh $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt || status=1; \
 	  POWER_BUILD=$(BUILD)/power tests/power/run.sh $(BUILD)/6_final.v $(BUILD)/6_final.spef || status=1; \
+	  wait $$capture || status=1; \
+	  grep -Ev "^(FAIL|   )" $(BUILD)/logs/scan_capture.log | tail -20; \
+	  grep -E "^FAIL" $(BUILD)/logs/scan_capture.log | head -20 || true; \
 	  exit $$status
 
 # Hand-off views of the final layout: GDS, abstract, netlist, parasitics,
@@ -339,97 +348,32 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(D
 check_views_damaged: $(VIEW_COPIES) $(VIEWS)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_SOURCES)
 	@scripts/check_views_damaged.sh $(VIEWS) $(BUILD)/views_damaged $(DESIGN) "$(VIEW_CORNERS)" "$(MODES)"
 
-# ECO 1 on the routed database of release 1.0: scan_en taken to the core and
-# tx root synchronizers from its port. The release's own stages stay as they
-# are, and the ECO writes its database, netlist, SPEF and GDS to ECO1_BUILD.
-ECO1_BUILD ?= build/$(DESIGN)_eco1
-ECO1_TOML  ?= signoff/$(DESIGN)_eco1.toml
-ECO1_FILES := eco/scan_en.tcl eco/route_nets.py eco/splice_nets.py eco/check_nets.py eco/route_rounds.sh
-# The router's result depends on its thread count, so the ECO keeps its own.
-ECO1_THREADS := 4
-
-.PHONY: eco1 eco1_checks eco1_release_fails scan_en_arrival
-eco1: $(ECO1_BUILD)/6_final.gds
-
-$(ECO1_BUILD)/stamps/eco1: $(BUILD)/6_final.odb FORCE
-	@mkdir -p $(ECO1_BUILD)/reports $(ECO1_BUILD)/logs
-	$(call stamp,$(BUILD)/6_final.odb $(ECO1_FILES) flow/gds.py $(FLOW_LIB) $(SDC_ALL),$(ECO1_THREADS))
-
-$(ECO1_BUILD)/6_final.odb: $(ECO1_BUILD)/stamps/eco1
-	$(call run,eco1_patch,ECO_PHASE=patch ECO_START=$(BUILD)/6_final.odb OUT_DIR=$(ECO1_BUILD) $(OPENROAD) -exit -no_init eco/scan_en.tcl,$(ECO1_BUILD))
-	@cat $(ECO1_BUILD)/reports/eco_patch.txt
-	$(call run,eco1_route,ECO_LAYERS=M2-M7 ECO_LAYER_ADJUSTMENTS="M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15" \
-	  OPENROAD=$(OPENROAD) eco/route_rounds.sh $(ECO1_BUILD) $(ECO1_THREADS),$(ECO1_BUILD))
-	@grep -E "^round" $(ECO1_BUILD)/logs/eco1_route.log
-	$(call run,eco1_finish,ECO_PHASE=finish OUT_DIR=$(ECO1_BUILD) $(OPENROAD) -exit -no_init -threads $(ECO1_THREADS) eco/scan_en.tcl,$(ECO1_BUILD))
-	@cat $(ECO1_BUILD)/reports/finish.txt
-
-$(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/6_final.odb flow/gds.py
-	$(call run,eco1_gds,OUT_DIR=$(ECO1_BUILD) $${PYTHON_EXE:-python3} flow/gds.py,$(ECO1_BUILD))
-
-# Picture of the ECO's nets on the die, for the README
-.PHONY: eco1_picture
-eco1_picture: $(ECO1_BUILD)/6_final.odb
-	@$${PYTHON_EXE:-python3} scripts/eco_picture.py $(ECO1_BUILD)/6_final.def $(ECO1_BUILD)/eco_nets.txt \
-	  $(ECO1_BUILD)/reports/eco1_nets.png --mark eco1_se_buffer_core,eco1_se_buffer_tx,u_core_root.se_meta,u_tx_root.se_meta
-
-# Arrival of scan_en at both se_meta D pins at SS against its bound. The
-# release layout must fail it, and the OCC simulation on the layout too.
-ARRIVAL_DB   ?= $(ECO1_BUILD)/6_final.odb
-ARRIVAL_SPEF ?= $(ECO1_BUILD)/6_final.spef
-ARRIVAL_LOG  ?= $(ECO1_BUILD)/logs/scan_en_arrival.log
+# Arrival of scan_en at both se_meta D pins at SS against its bound
+ARRIVAL_DB   ?= $(BUILD)/6_final.odb
+ARRIVAL_SPEF ?= $(BUILD)/6_final.spef
+ARRIVAL_LOG  ?= $(BUILD)/logs/scan_en_arrival.log
+.PHONY: scan_en_arrival
 scan_en_arrival:
-	@mkdir -p $(ECO1_BUILD)/logs
+	@mkdir -p $(dir $(ARRIVAL_LOG))
 	@status=0; \
 	  ARRIVAL_DB=$(ARRIVAL_DB) ARRIVAL_SPEF=$(ARRIVAL_SPEF) $(OPENROAD) -exit -no_init scripts/scan_en_arrival.tcl \
 	  > $(ARRIVAL_LOG) 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)" $(ARRIVAL_LOG) || tail -20 $(ARRIVAL_LOG); \
 	  exit $$status
 
-eco1_release_fails: $(BUILD)/6_final.odb
-	@status=0; \
-	  if $(MAKE) --no-print-directory scan_en_arrival ARRIVAL_DB=$(BUILD)/6_final.odb ARRIVAL_SPEF=$(BUILD)/6_final.spef \
-	    ARRIVAL_LOG=$(ECO1_BUILD)/logs/scan_en_arrival_release.log; then \
-	    echo "FAIL: the release layout passed the scan_en arrival check"; status=1; fi; \
-	  if OCC_BUILD=$(ECO1_BUILD)/occ_release tests/occ/layout.sh $(BUILD)/6_final.v $(BUILD)/6_final.spef > $(ECO1_BUILD)/logs/occ_release.log 2>&1; then \
-	    echo "FAIL: the release layout passed the OCC layout run"; status=1; fi; \
-	  grep -E "^FAIL|^OCC LAYOUT" $(ECO1_BUILD)/logs/occ_release.log | head -8 || true; \
-	  exit $$status
-
-# The project's own checks on the ECO's layout
-eco1_checks: $(ECO1_BUILD)/6_final.odb
-	@status=0; \
-	  $(MAKE) --no-print-directory scan_en_arrival || status=1; \
-	  OCC_BUILD=$(ECO1_BUILD)/occ tests/occ/layout.sh $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/6_final.spef > $(ECO1_BUILD)/logs/occ_layout.log 2>&1 || status=1; \
-	  grep -E "^(SS|FF|FAIL|OCC LAYOUT)" $(ECO1_BUILD)/logs/occ_layout.log || true; \
-	  CHECK_FLOORPLAN=$(BUILD)/2_floorplan.odb scripts/run_checks.sh $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/6_final.spef || status=1; \
-	  RESET_BUILD=$(ECO1_BUILD)/reset_netlist tests/reset/run.sh $(ECO1_BUILD)/6_final.v || status=1; \
-	  SCAN_BUILD=$(ECO1_BUILD)/scan tests/scan/run.sh $(ECO1_BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt || status=1; \
-	  POWER_BUILD=$(ECO1_BUILD)/power tests/power/run.sh $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/6_final.spef || status=1; \
-	  exit $$status
-
-# Everything from a clean checkout to GDS, release 1.0 and its ECO, then the
-# sign-off command on both and the project's own checks, side by side.
-# Every part runs even when another fails. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv. ECO1_SIGNOFF_ARGS sets the ECO's run
-# apart, so that one run can record while the other compares. The sign-off
-# refuses --record with --release: a release compares with a record that a
-# run of its own wrote.
+# Everything from a clean checkout to GDS, then the sign-off command and the
+# project's own checks side by side. Both parts run even when one fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
+# sign-off refuses --record with --release: a release compares with a record
+# that a run of its own wrote.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-signoff: $(BUILD)/6_final.gds $(ECO1_BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff.log 2>&1 & release=$$!; \
-	  $(SIGNOFF) run $(ECO1_TOML) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_ARGS) > $(ECO1_BUILD)/logs/signoff.log 2>&1 & eco=$$!; \
-	  $(MAKE) --no-print-directory own_checks > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
-	  $(MAKE) --no-print-directory eco1_checks > $(ECO1_BUILD)/logs/eco1_checks.log 2>&1 & eco_own=$$!; \
-	  $(MAKE) --no-print-directory eco1_release_fails || status=1; \
-	  wait $$own || status=1; \
-	  wait $$eco_own || status=1; \
+	  $(MAKE) --no-print-directory own_checks > $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	  wait $$release || status=1; \
-	  wait $$eco || status=1; \
-	  cat $(BUILD)/logs/own_checks.log $(ECO1_BUILD)/logs/eco1_checks.log $(BUILD)/logs/signoff.log $(ECO1_BUILD)/logs/signoff.log; \
+	  cat $(BUILD)/logs/own_checks.log $(BUILD)/logs/signoff.log; \
 	  exit $$status
 
 # The bench runs beside the flow, and its log is shown at the end.
