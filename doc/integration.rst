@@ -234,8 +234,9 @@ Each model was written in a session of its own corner, from the func
 constraints without ``set_driving_cell``, so the FF model carries FF
 clock-to-output figures and no arc counts a driver's delay.
 
-Hold inside the block is thin: +4.9 ps at FF on a scan hop of the fold
-unit, in every mode (run r16 sign-off). Timed flat in the chip, with its
+Hold inside the block is thin at FF: +3.2 ps in capture (``s_axil_wdata``
+into its port register), +3.6 ps in shift and +3.9 ps in func (run r20
+sign-off). Timed flat in the chip, with its
 clock arriving through the chip's tree and the chip's derates, the block's
 inner hold can read a few ps worse than the block's own sign-off. Time the
 block flat at FF (``heron_orx.v`` with ``heron_orx.spef``) at least once
@@ -420,14 +421,14 @@ macro powers used for the analysis are in the specification's Power section.
 Power
 -----
 
-Power at TT over the bench's workload is 115.3 mW for the whole block
-(run r16 sign-off, 85.6 mW of it in the macros). The standard cells in an
+Power at TT over the bench's workload is 115.1 mW for the whole block
+(run r20 sign-off, 85.6 mW of it in the macros). The standard cells in an
 idle window, with core and tx gated and orx, cfg and the converters' clocks
-running, take 3.6% of what they take in a fit pass (1.269 against
-35.001 mW, run r16, limit 15%). The static drop inside the block at the
-workload's power is 1.68% of the supply on ``VDD`` and 1.76% on ``VSS``
-(run r16 sign-off, both at observation bank 6), so the chip grid down to
-the M7 straps has the rest of the 3%.
+running, take 3.6% of what they take in a fit pass (1.268 against
+34.746 mW, run r20, limit 15%). The static drop inside the block at the
+workload's power is 1.91% of the supply on ``VDD`` and 1.96% on ``VSS``
+(run r20 sign-off, both at a core clock leaf buffer near the die centre), so
+the chip grid down to the M7 straps has the rest of the 3%.
 
 Estimates and what was not run
 ------------------------------
