@@ -200,3 +200,12 @@ sign-off command on the extracted layout.
      - 0
      - ECO 1 passes; routing and DRC checks pass
      - ``r19_release11.rst``
+   * - r20
+     - RTL of ``59cd1f5``, flow of ``cda86e3`` (clean clone)
+     - release 1.2: ``USED_COUNT`` and the gain after ``START``, the tx wake synchronizer out of scan, capture exceptions and crossing waiver narrowed, ``scan_en`` buffers of ECO 1 made in the place stage; full flow in 67 min; sign-off with ``--record``: SIGNOFF PASS
+     - 72,998
+     - 53.86% (start), 55.04% (final)
+     - +10.1 (sign-off, SS)
+     - 0
+     - +3.2 (sign-off, FF)
+     - ``r20_release12.rst``
