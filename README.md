@@ -104,6 +104,6 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,coverage,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and setup repair, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run of `.ci/run` with an empty HOME took 20 min 1 s on 15 cores at commit `543ecc9`, at low priority beside a detailed-routing run and a sign-off.
+It runs `signoff run signoff/heron_orx.toml --only lock,design,bench,coverage,mutants` beside the flow through synthesis, floorplan, power grid, scan swap, global placement with scan stitching, detailed placement and setup repair, then `signoff run --early` on the placed database and the floorplan and scan check (`make check`). The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin. A clean run of `.ci/run` with an empty HOME took 6 min 24 s on 15 cores at commit `1defe43`, with little else running.
 
 Other targets: `make synth`, `floorplan`, `grid`, `place` (with the `scan_en` buffers of the root synchronizers), `cts_trial` (insertion and skew of the trees before repair), `cts` (trees, setup repair at SS, hold repair at SS and FF in func, capture and then shift), `route` (global route, setup and hold repair, detailed route), `eco` (Vt swaps for slew, setup and hold on the routed database, one session a mode), `finish`, `gds`, `reports`, `picture`, `check_damaged` (shows that the check rejects a damaged database), `final_picture` (the final GDS, drawn as the picture above), `clock_area` and `check_clock_damaged` (the clock and area scripts and their rejection of bad input), `hold_classes` (func hold buffers by the class of their endpoint), `worst_paths` (the 20 worst setup and hold endpoints of every mode at SS and FF, and the worst of each class), `port_skew_spef` (the flow's port-skew lines under a given SPEF), `unit_size` (cells and area by unit from a synthesis that keeps the hierarchy), `views` and `check_views_damaged` (the hand-off views and the rejection of damaged ones), `scan_en_arrival` (the arrival of `scan_en` at both `se_meta` D pins at SS against its bound), `own_checks` (clock and area scripts, the `scan_en` arrival, the OCC simulation on the layout, reset, scan shift, one round of scan capture and idle power on the final netlist) and `signoff`, which builds the release from a clean checkout and then runs `signoff run` beside `own_checks` (`SIGNOFF_ARGS`, for example `--record`, goes to the sign-off). Unit tests: `tests/unit/*/run.sh`, `tests/occ/run.sh`, `tests/occ/layout.sh NETLIST SPEF` (the OCC on the layout), `tests/scan/capture.sh NETLIST CHAINS` (capture patterns, `CAPTURE_ROUNDS` rounds of six), `python3 -m model.selftest`, `python3 tests/gen_cases.py --check`.
