@@ -197,6 +197,6 @@ layout like its source.
 
 What was not run: a rebuild from a fresh clone of the release commit itself
 (the build of ``cda86e3`` was reused, since no later commit changes a stage
-input), the capture simulation's four-round run on the final netlist (one
-round there, four on the placed netlists), and a timing run of the block
-flat in a chip.
+input) and a timing run of the block flat in a chip. The capture
+simulation's four rounds (24 patterns) passed by hand on the final netlist
+in 3,545 s and on the placed one in 3,965 s.

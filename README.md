@@ -27,7 +27,7 @@ The figures below come from run r20 and its sign-off unless the row says otherwi
 | Target | Limit | Measured | From |
 | --- | --- | --- | --- |
 | `USED_COUNT` and gain after `START`, a cfg reset and an aborted capture | as the interface's Registers section | pass; release 1.1 fails with seven misses | bench `test=errors`, r20 sign-off |
-| Capture patterns on the netlist, every chain cell | edges and values of the one-domain rule | pass on the final netlist: every chain cell saw exactly its domain's pulses and unloaded the predicted value in six patterns (`u_tx_ingress.running_q` predicted from the capture edge, see below); release 1.1 fails on the wake synchronizer in every pattern | `tests/scan/capture.sh`, r20 netlist |
+| Capture patterns on the netlist, every chain cell | edges and values of the one-domain rule | pass on the final netlist: every chain cell saw exactly its domain's pulses and unloaded the predicted value in 24 patterns (3,545 s) and in the one round of `make own_checks` (`u_tx_ingress.running_q` predicted from the capture edge, see below); release 1.1 fails on the wake synchronizer in every pattern | `tests/scan/capture.sh`, r20 netlist |
 | `scan_en` at the `se_meta` D pins, SS | 560 ps core, 810 ps tx (Clock root section) | 125.2 ps core, 154.2 ps tx | `make scan_en_arrival`, r20 |
 | OCC on the layout, SS and FF | exact count, no runt, every shift pulse | 865 of 865 shift pulses at both leaves and corners with `scan_en` at the limit of the tester rule; programs 0 to 3 give 0, 1, 2, 2 pulses; narrowest core high 464.4 ps SS, 452.1 FF; tx 515.9 SS, 512.2 FF; 0 runts | `tests/occ/layout.sh`, r20 |
 | Alignment, first read of pass 1 to last beat | 38,000 cycles | 37,494 cycles | bench `test=workload` |
@@ -75,7 +75,7 @@ What is open:
 - At a release only the main bench counts. A main-bench check of the idle gates once caught the mutant that holds the core gate request at 1, but the sign-off's design check refuses a bench that reaches inside the design, so the check is not in the bench (`tb/README.rst`).
 - The Liberty models of `make views` carry no derates or clock uncertainty and have scalar arcs.
 - `scan_en` is constant in every mode, so no sign-off check bounds its path to the root synchronizers. `make scan_en_arrival` is the only check of it, and it measures SS alone.
-- The capture simulation takes about 20 minutes a round of six patterns in Icarus, so `make own_checks` runs one round; the four-round runs were made by hand.
+- The capture simulation takes about 15 to 20 minutes a round of six patterns in Icarus, so `make own_checks` runs one round; the four-round runs on the placed and final netlists of r20 were made by hand. It runs without delays, so the window's timing is checked only by the order of events.
 - The flow's port-skew lines and the sign-off's do not agree to the ps: on the same SPEF the flow's arrivals are later and its register sets smaller (`runs/r16_release.rst`). Both pass with room.
 - A clean rebuild needs about 30 GB in detailed route, and a sign-off needs 8 to 18 GB, so two sign-offs fill most of the 47 GB.
 
