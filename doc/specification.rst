@@ -270,16 +270,24 @@ and multiply, and one 31-bit division. For example, with a four-stage
 multiplier and a radix-4 divider that takes 18 cycles for 31 bits, the delay
 is ready 48 cycles after ``solve_start`` and the gain at cycle 75.
 
-For broadband signals, such as the white channels of the model's self-check,
-the step stays within about 1 LSB and the gain within 2 LSB of a
-floating-point solve of the same sums with the exact ``g0``, over gains from
-0.05 to 1.8 and steps of up to two samples. The self-check holds them to 2
-and 3 LSB. ``pp`` scales with the square of the signal's frequency, so a
-narrow-band signal near zero frequency keeps few bits of it after the common
-shift of step 2. Below 0.02 cycle per transmit sample the step can then miss
-by several hundred LSB, or by more than one phase step (1,024 LSB) when the
-signal is close to a single tone, and up to about 0.1 cycle per sample by a
-few LSB.
+Each figure in this paragraph compares the solve with a floating-point solve
+of the same sums with the exact ``g0``, over gains from 0.05 to 1.8. For a
+white signal, such as the channels of the model's self-check, and a pass
+within half a sample of the true delay, the step stays within 1.1 LSB and the
+gain within 2.5 LSB. The self-check holds them to 2 and 3 LSB. Further off,
+``g0`` shrinks as the observation decorrelates from the reference, and the
+step and the gain can each miss by up to ``4 / |g0|`` LSB, with
+``g0 = ry / rr`` as a plain ratio. A narrow-band signal keeps few bits of
+``Dt`` after the common shift of step 2, so the accuracy depends on
+``B = sqrt(Dt) / (2 pi rr)``, the rms bandwidth of the folded reference in
+cycles per transmit sample: about 0.2 for a white signal, 0.58 ``fmax`` for a
+flat band from ``-fmax`` to ``fmax`` and half the spacing of two equal tones.
+With no power beyond 0.4 cycle per sample on either side of zero and a pass
+within half a sample, the step misses by at most 5 LSB for ``B`` of 0.05 or
+more, 60 LSB from 0.02, 400 LSB from 0.005 and 2,000 LSB from 0.002, at any
+centre frequency. Below that the miss grows without bound as the signal
+approaches a single tone. The gain then misses by at most ``6 / |g0|`` LSB
+plus ``|A13 + j A23| / rr`` times the step's miss.
 
 Output pass
 -----------
