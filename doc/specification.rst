@@ -271,23 +271,22 @@ multiplier and a radix-4 divider that takes 18 cycles for 31 bits, the delay
 is ready 48 cycles after ``solve_start`` and the gain at cycle 75.
 
 Each figure in this paragraph compares the solve with a floating-point solve
-of the same sums with the exact ``g0``, over gains from 0.05 to 1.8. For a
-white signal, such as the channels of the model's self-check, and a pass
-within half a sample of the true delay, the step stays within 1.1 LSB and the
-gain within 2.5 LSB. The self-check holds them to 2 and 3 LSB. Further off,
-``g0`` shrinks as the observation decorrelates from the reference, and the
-step and the gain can each miss by up to ``4 / |g0|`` LSB, with
-``g0 = ry / rr`` as a plain ratio. A narrow-band signal keeps few bits of
-``Dt`` after the common shift of step 2, so the accuracy depends on
-``B = sqrt(Dt) / (2 pi rr)``, the rms bandwidth of the folded reference in
-cycles per transmit sample: about 0.2 for a white signal, 0.58 ``fmax`` for a
-flat band from ``-fmax`` to ``fmax`` and half the spacing of two equal tones.
-With no power beyond 0.4 cycle per sample on either side of zero and a pass
-within half a sample, the step misses by at most 5 LSB for ``B`` of 0.05 or
-more, 60 LSB from 0.02, 400 LSB from 0.005 and 2,000 LSB from 0.002, at any
-centre frequency. Below that the miss grows without bound as the signal
-approaches a single tone. The gain then misses by at most ``6 / |g0|`` LSB
-plus ``|A13 + j A23| / rr`` times the step's miss.
+of the same sums with the exact ``g0``, for the model's 4-, 6- and 8-tap
+tables and fit gains ``g`` (``GAIN_I``, ``GAIN_Q``) of magnitude 0.05 to
+1.8. For a white signal, such as the channels of the model's self-check, and
+a pass within half a sample of the true delay, the step stays within 1.1 LSB
+and the gain within 2.5 LSB. The self-check holds them to 2 and 3 LSB.
+Further off, ``g0`` shrinks as the observation decorrelates from the
+reference, and the step and the gain can each miss by up to ``4 / |g0|``
+LSB, with ``g0 = ry / rr`` as a plain ratio. A narrow-band signal keeps few
+bits of ``Dt`` after the common shift of step 2, so the accuracy depends on
+``B = sqrt(Dt) / (2 pi rr)``, in cycles per transmit sample, and on
+``|g0|``. With no power beyond 0.4 cycle per sample on either side of zero,
+a pass within half a sample and ``B`` of 0.001 or more, the step misses by
+at most ``1.5 + 0.012 / (|g0| B^2)`` LSB. With no power beyond 0.2 cycle per
+sample, 0.0006 takes the place of 0.012. No figure is given for a ``B``
+below 0.001. The gain then misses by at most ``6 / |g0|`` LSB plus
+``|A13 + j A23| / rr`` times the step's miss.
 
 Output pass
 -----------
